@@ -1,0 +1,258 @@
+=====================================
+Denmarkstrait-RAST block specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Denmarkstrait-RAST is the stroke rasterizer of the vector graphics unit. It
+receives hull triangles from the tessellator, each bounding one quadratic or
+cubic curve segment, walks the 4x4 pixel stamps that the hull touches, and
+returns one coverage word per non-empty stamp to the blend unit. The coverage
+of a pixel comes from the approximate distance ``f/|grad f|`` of its centre to
+the curve, where ``f = k^2 - l`` for a quadratic and ``f = k^3 - l*m`` for a
+cubic segment, and from the stroke half-width of the triangle.
+
+The block is built on ASAP7 at 1.0 GHz as a top level ``rast_top`` with 16
+instances of the hardened tile ``rast_tile`` (``u_tile_0`` to ``u_tile_15``).
+Each tile is one pixel lane, so the block produces 16 pixels per cycle. The top
+level holds the triangle queue, setup, the traverser, the issue unit, the
+coverage collector, the APB registers and the clock domain crossings.
+
+The following table lists the units of the top level.
+
+================== ===========================================================
+Unit               Function
+================== ===========================================================
+``rast_tri_queue`` Two-entry triangle queue in flops, ``tri_ready`` from a register
+``rast_setup``     Edge functions, plane equations for k, l and m with one area
+                   reciprocal, clipped stamp box, one triangle every 8 cycles
+``rast_traverser`` Exact span of every line of the box, two lines per cycle,
+                   and issue of one stamp per cycle against credits
+``rast_issue``     Broadcast word of each stamp: plane and edge values at the
+                   stamp origin, steps, clip mask, kind and half-width
+``rast_broadcast`` Broadcast register, cloned in the layout near each tile group
+``rast_collector`` Stamp position delay line matched to the lanes, coverage word
+                   assembly and output register
+``rast_credit``    Credit counter of the coverage port
+``rast_apb_regs``  APB3 registers in the ``pclk`` domain
+``rast_cdc``       Reset synchronizers and the two four-phase handshakes
+================== ===========================================================
+
+Interfaces
+==========
+
+The ports, the bit order of ``tri_data`` and ``cov_data``, the credit rules,
+the register map and the reset behaviour seen at the ports are specified in
+the interface specification (doc/interface.rst). The rest of this document
+describes the inside of the block.
+
+Arithmetic
+==========
+
+The Python model ``model/rast_model.py`` is the bit-exact reference. This
+section gives every rounding point of the model. All values are integers,
+``>>`` is an arithmetic shift that rounds toward minus infinity, and
+``wrap24`` keeps the low 24 bits as a two's complement value.
+
+Formats
+-------
+
+The formats below are used at the ports and in the broadcast word.
+
+======================== ===================================================
+Quantity                 Format
+======================== ===================================================
+Vertex position          unsigned 12.4 (units of 1/16 pixel)
+k, l, m                  24-bit two's complement, 20 fraction bits
+Plane step per pixel     28-bit two's complement, 20 fraction bits, saturated
+Edge function value      36-bit two's complement integer (1/256 pixel squared)
+Edge step per pixel      22-bit two's complement integer
+Stroke half-width        unsigned 4.4 pixels
+Coverage                 unsigned 8 bits, 255 is full coverage
+======================== ===================================================
+
+Triangle setup
+--------------
+
+With the vertex positions ``(X_v, Y_v)`` in units of 1/16 pixel, setup forms
+``det = dX1*dY2 - dX2*dY1`` with ``dXv = X_v - X_0`` and ``dYv = Y_v - Y_0``.
+A triangle is discarded, with no stamp, when the enable bit in force at its
+start is 0, when ``det`` is 0, or when its clipped box holds no pixel centre.
+Otherwise ``s`` is the sign of ``det``.
+
+Edge ``j`` runs from vertex ``j`` to vertex ``j+1`` (modulo 3) and has the
+coefficients ``a_j = -s*(Y_{j+1} - Y_j)``, ``b_j = s*(X_{j+1} - X_j)`` and
+``c_j = -(a_j*X_j + b_j*Y_j)``. The edge function
+``E_j(X, Y) = a_j*X + b_j*Y + c_j`` is non-negative inside the triangle.
+
+The area reciprocal is normalized. With ``n`` the bit length of ``|det|``,
+``dn = |det| << (35 - n)`` lies in [2^34, 2^35) and
+``R = floor((2^66 - 1) / dn)`` has 32 bits. For each of k, l and m with
+vertex values ``V_v``, setup forms the numerators
+``na = s*(dV1*dY2 - dV2*dY1)`` and ``nb = s*(dV2*dX1 - dV1*dX2)`` and the
+guard-bit coefficients ``Ga = (na*R) >> (19 + n)`` and ``Gb = (nb*R) >> (19 + n)``.
+These hold the plane slope per 1/16 pixel in units of 2^-32, which is the
+per-pixel step with 8 guard bits below the 24-bit format. The broadcast steps
+are ``sat28((Ga + 128) >> 8)`` and ``sat28((Gb + 128) >> 8)``. The value at the
+centre of pixel (0, 0) is ``C16 = V_0*2^12 + Ga*(8 - X_0) + Gb*(8 - Y_0)``.
+
+Stamp origin values
+-------------------
+
+For the stamp at ``(sx, sy)`` the plane value at the centre of its first pixel
+is ``W = C16 + 64*Ga*sx + 64*Gb*sy`` and the broadcast value is
+``wrap24((W + 2^11) >> 12)``. Only the broadcast value and the steps are
+rounded, so the error of a value does not grow with the distance from the
+first vertex. Origin values wrap modulo 2^24, and so does the lane's
+interpolation, so values at pixels inside the hull are exact even where the
+stamp origin lies outside the format's range. The edge values at the stamp
+origin are ``E_j(64*sx + 8, 64*sy + 8)`` and the edge steps per pixel are
+``16*a_j`` and ``16*b_j``.
+
+The steps keep 4 bits above the 24-bit format, saturated, because the lane's
+gradient products use the step itself. A narrow hull can have a plane step of
+16 per pixel or more, which wraps to a wrong value in 24 bits although the
+interpolated values are exact. Interpolation uses the low 24 bits of the steps.
+
+Lane
+----
+
+Lane ``i`` works on the pixel ``(dx, dy) = (i mod 4, i div 4)`` of the stamp.
+The multiples 1, 2 and 3 of each step are shift-add terms with the shared
+sub-expression ``3a = a + 2a``, selected by the strap ``lane_id``:
+
+* ``k = wrap24(k0 + dx*ak + dy*bk)``, likewise l and m, with the low 24 bits of the steps
+* ``e_j = e0_j + dx*ea_j + dy*eb_j``, exact
+* inside when every ``e_j >= 0`` and clip mask bit ``i`` is set
+
+The function and its gradient are formed with the factor of three as a
+shift-add term:
+
+* ``sq = (k*k) >> 20``
+* quadratic: ``f = sq - l``, ``gx = ((2k*ak) >> 20) - al``, ``gy = ((2k*bk) >> 20) - bl``
+* cubic: ``f = ((sq*k) >> 20) - ((l*m) >> 20)``,
+  ``gx = ((3sq*ak) >> 20) - ((l*am) >> 20) - ((m*al) >> 20)``, and ``gy`` likewise with ``bk``, ``bm`` and ``bl``
+
+Block shift. The gradient scales with the inverse of the hull size, from
+about 2^-2 to 2^-13 per pixel. f, gx and gy share one shift, chosen from
+``M = max(|gx|, |gy|)`` at full width, so that the gradient keeps its
+precision on every hull. With ``r`` the bit length of ``M`` less 10, the values
+are rounded to nearest even by ``2^r`` (or shifted left by ``-r``). The
+gradient then lies within 12 signed bits with ``max(|gx'|, |gy'|)`` at least
+2^9. The shifted ``f`` is saturated to 18 signed bits. Without the saturation
+a pixel far from the curve on a large hull would wrap to ``f = 0`` and draw a
+false stroke. A zero gradient gives zero coverage.
+
+Reciprocal square root. ``x = gx'^2 + gy'^2`` lies in [2^18, 2^21]. It is
+normalized by a shift of 0 or 2 bits to ``t`` in [2^20, 2^22). The 64-entry
+table has 32 segments of width 1/32 on [1, 2) and 32 of width 1/16 on [2, 4).
+Each entry holds the value ``round(2^16/sqrt(s))`` at the segment start and the
+drop across the segment, and the result is interpolated linearly with a
+16-bit fraction. The table is generated from the model by
+``model/gen_rsqrt_table.py``.
+
+Distance and coverage. ``dq = (|f'| * rsqrt) >> 17`` when the shift was 2,
+else ``>> 18``, saturated to 16 bits, is the distance in pixels with 8
+fraction bits. With ``c = 16*half_width + 128 - dq`` clamped to [0, 256], the
+coverage is ``(255*c + 128) >> 8``. It is 0 for a pixel outside an edge or
+outside the clip rectangle.
+
+Accuracy
+--------
+
+The test ``tests/test_model.py`` compares the model with a double-precision
+evaluation on random quadratic and cubic hulls of 4 to 4,095 pixels. In its
+run on the model of this release the largest difference was 1.8 coverage codes
+and the 99th percentile at most 1.3 codes.
+
+Stamps and traversal
+====================
+
+Stamp test
+----------
+
+The clipped box contains the pixels whose centres lie within the vertices'
+bounding box and inside the clip rectangle in force at the triangle's start.
+A stamp of that box is non-empty when every edge function is non-negative at
+the stamp's most inside pixel centre, the corner pixel in the direction of
+``(a_j, b_j)``. The traverser issues exactly these stamps, each once.
+
+Walk order
+----------
+
+When the box is at least as wide as it is tall, in stamps, the lines are rows
+taken with ``sy`` rising, and each row with ``sx`` rising. Otherwise the lines
+are columns, ``sx`` rising, and each column with ``sy`` rising. Triangles are
+processed in arrival order. The order is part of the model and is checked.
+
+Walking a tall hull by columns keeps the number of lines at the smaller side
+of the box. A near-vertical sliver then has no long run of empty rows (for
+example the hull (62, 0), (66, 400), (66.0625, 400), whose rows 38 to 60 hold
+no stamp).
+
+Span computation
+----------------
+
+Each line's span is computed without search. For a row, each edge bounds the
+running coordinate from below or above by a ceiling or floor of a linear
+function of the row index divided by ``64*|a_j|``. A pipelined divider per edge
+computes the bound, saturated to the box, for two lines per cycle into a span
+FIFO. Empty lines produce no span. A hull whose first stamps lie far from its
+top vertex, for example beyond a clip edge, costs no search cycles.
+
+Issue
+-----
+
+The issue stage takes one stamp per cycle from the span FIFO and moves to the
+next span and to the next triangle without a bubble. It issues only while a
+credit is free. Because the span engine runs at two lines per cycle and a
+line of a walked hull holds at least one stamp except near the ends, one
+stamp per cycle is sustained on every stream of hulls with eight or more
+non-empty stamps. A hull cut by the clip rectangle so that its clipped box is
+much larger than its clipped area can cost empty lines. This case is not
+covered by the throughput guarantee.
+
+Pipeline and latency
+====================
+
+The latency from stamp issue to the coverage word is 22 cycles for every
+stamp. The following table gives the register stages.
+
+======= ==========================================================
+Cycle   Register
+======= ==========================================================
+0       issue register (traverser)
+1       issue pipeline register (origin products)
+2       broadcast register, cloned near each tile group
+3 - 19  tile stages 1 to 17 (1 is the input register, 17 is ``px_cov``)
+20, 21  collector registers
+22      output register (``cov_valid``, ``cov_data``)
+======= ==========================================================
+
+The lanes never stall. The data registers of each lane stage are clock gated
+by the valid bit of the stage before. Valid bits are never gated and are reset
+synchronously, and the lane's output register is ungated and loads zero when
+its valid is low.
+
+Clocks and resets
+=================
+
+The block has two clocks. ``clk`` runs the core at 1.0 GHz and ``pclk`` runs
+the APB registers at 200 MHz. They are asynchronous to each other. In the
+scan shift mode both run at 100 MHz.
+
+Each reset is asynchronous at its pin and is synchronized by two flops in its
+own domain and in the other domain. Every flop then uses a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. The tile takes the
+synchronized core reset from the top as a registered, cloned signal.
+
+Two handshakes cross between the domains. The configuration (enable and the
+committed clip rectangle) goes from ``pclk`` to ``clk`` and counter snapshots
+go from ``clk`` to ``pclk``, each as a four-phase handshake whose data are held
+while the request is up. Both ends of both handshakes are cleared by either
+reset, so that no handshake waits on a domain in reset. The reset behaviour at
+the ports and the minimum reset length are given in the interface
+specification.

@@ -1,0 +1,199 @@
+# -----------------------------------------------------------------------------
+# test_model.py  Checks of the reference model against exact arithmetic
+# -----------------------------------------------------------------------------
+
+import math
+import random
+
+import pytest
+
+from model import rast_model as model
+
+ONE = 1 << model.FRACTION_BITS
+
+
+def fixed(value):
+    return int(round(value * ONE))
+
+
+def quadratic(points, half_width=16):
+    canonical = [(0.0, 0.0), (0.5, 0.0), (1.0, 1.0)]
+    vertices = []
+    for (x, y), (k, l) in zip(points, canonical):
+        vertices.append((int(round(x * 16)), int(round(y * 16)), fixed(k), fixed(l), 0))
+    return {"vertices": vertices, "kind": 0, "half_width": half_width}
+
+
+def cubic(points, half_width=16):
+    canonical = [(0.0, 0.0, 0.0), (0.5, 0.25, 1.0), (1.0, 1.0, 1.0)]
+    vertices = []
+    for (x, y), (k, l, m) in zip(points, canonical):
+        vertices.append((int(round(x * 16)), int(round(y * 16)), fixed(k), fixed(l), fixed(m)))
+    return {"vertices": vertices, "kind": 1, "half_width": half_width}
+
+
+def enabled(**clip):
+    config = dict(model.RESET_CONFIG, enable=1)
+    config.update(clip)
+    return config
+
+
+def random_triangle(generator, size):
+    x0 = generator.uniform(0, 4095 - size)
+    y0 = generator.uniform(0, 4095 - size)
+    points = [(x0 + generator.uniform(0, size), y0 + generator.uniform(0, size)) for _ in range(3)]
+    if generator.random() < 0.5:
+        return quadratic(points, generator.randrange(4, 64))
+    return cubic(points, generator.randrange(4, 64))
+
+
+# -----------------------------------------------------------------------------
+# Accuracy against double precision
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("size", [4, 16, 64, 256, 1024, 4095])
+def test_accuracy_against_double(size):
+    generator = random.Random(size)
+    errors = []
+    for _ in range(6):
+        triangle = random_triangle(generator, size)
+        state = model.setup(triangle, enabled())
+        if state is None:
+            continue
+        stamp_list = model.stamps(state)
+        generator.shuffle(stamp_list)
+        for sx, sy in stamp_list[:40]:
+            word = model.broadcast(state, sx, sy)
+            for lane in range(model.LANES):
+                detail = model.lane_detail(word, lane)
+                if not detail["inside"]:
+                    continue
+                px = 4 * sx + lane % 4
+                py = 4 * sy + lane // 4
+                expected = model.exact_coverage(triangle, px, py)
+                errors.append(abs(detail["coverage"] - expected))
+    assert errors
+    errors.sort()
+    typical = errors[int(0.99 * (len(errors) - 1))]
+    assert typical <= 2.0, "99th percentile error %.2f codes" % typical
+    assert errors[-1] <= 3.0, "largest error %.2f codes" % errors[-1]
+
+
+def test_large_hull_gradient():
+    # Quadratic hull of 1000 px
+    triangle = quadratic([(0, 0), (1000, 0), (1000, 1000)], 8)
+    state = model.setup(triangle, enabled())
+    word = model.broadcast(state, 200, 100)
+    for lane in range(model.LANES):
+        detail = model.lane_detail(word, lane)
+        if detail["inside"]:
+            expected = model.exact_coverage(triangle, 800 + lane % 4, 400 + lane // 4)
+            assert abs(detail["coverage"] - expected) <= 4.0
+
+
+def test_saturated_distance_far_from_curve():
+    # Review case: f must saturate after the block shift, not wrap
+    triangle = quadratic([(0, 0), (1024, 0), (2048, 2048)], 16)
+    state = model.setup(triangle, enabled())
+    sx, sy = 1024 // 4, 768 // 4
+    word = model.broadcast(state, sx, sy)
+    for lane in range(model.LANES):
+        detail = model.lane_detail(word, lane)
+        assert detail["coverage"] == 0
+
+
+def test_wide_step_keeps_gradient():
+    # Review case: a step of 16 must not wrap in the gradient
+    vertices = [(0, 0, 0, fixed(-7), 0), (1600, 0, 0, fixed(-7), 0), (800, 14, 0, fixed(7), 0)]
+    triangle = {"vertices": vertices, "kind": 0, "half_width": 8}
+    state = model.setup(triangle, enabled())
+    assert state["planes"]["l"]["step_b"] == 16 * ONE
+    word = model.broadcast(state, 12, 0)
+    detail = model.lane_detail(word, 2)
+    assert detail["inside"]
+    assert detail["coverage"] > 200
+
+
+# -----------------------------------------------------------------------------
+# Stamp set
+# -----------------------------------------------------------------------------
+
+def brute_force_spans(state):
+    sx_lo, sx_hi, sy_lo, sy_hi = state["box"]
+    found = []
+    lines = range(sy_lo, sy_hi + 1) if state["rows"] else range(sx_lo, sx_hi + 1)
+    for line in lines:
+        span = model.line_span(state, line)
+        if span is None:
+            continue
+        for position in range(span[0], span[1] + 1):
+            found.append((position, line) if state["rows"] else (line, position))
+    return found
+
+
+def test_line_spans_equal_stamp_test():
+    generator = random.Random(7)
+    checked = 0
+    for index in range(300):
+        size = generator.choice([3, 10, 40, 200])
+        triangle = random_triangle(generator, size)
+        if index % 3 == 0:
+            a, b = sorted(generator.randrange(0, 4096) for _ in range(2))
+            config = enabled(clip_xmin=a, clip_xmax=b)
+        else:
+            config = enabled()
+        state = model.setup(triangle, config)
+        if state is None:
+            continue
+        assert brute_force_spans(state) == model.stamps(state)
+        checked += 1
+    assert checked > 200
+
+
+def test_column_walk_for_tall_sliver():
+    triangle = quadratic([(62, 0), (66, 400), (66.0625, 400)])
+    state = model.setup(triangle, enabled())
+    assert not state["rows"]
+    found = model.stamps(state)
+    assert len(found) >= 70
+
+
+def test_clip_band_first_stamp():
+    triangle = quadratic([(0, 0), (4000, 4000), (4000, 3900)])
+    state = model.setup(triangle, enabled(clip_ymin=2048, clip_ymax=2055))
+    assert state["rows"]
+    found = model.stamps(state)
+    assert 20 <= len(found) <= 40
+    assert min(sx for sx, _ in found) >= 500
+
+
+def test_discarded_triangles():
+    triangle = quadratic([(10, 10), (20, 20), (30, 30)])
+    assert model.setup(triangle, enabled()) is None
+    triangle = quadratic([(10, 10), (50, 10), (10, 50)])
+    assert model.setup(triangle, dict(model.RESET_CONFIG)) is None
+    assert model.setup(triangle, enabled(clip_xmin=100, clip_xmax=200)) is None
+
+
+def test_round_trip_packing():
+    generator = random.Random(3)
+    triangle = random_triangle(generator, 100)
+    packed = model.pack_triangle(triangle["vertices"], triangle["kind"], triangle["half_width"])
+    assert packed < 1 << model.TRIANGLE_BITS
+    assert model.unpack_triangle(packed) == triangle
+    state = model.setup(triangle, enabled())
+    sx, sy = model.stamps(state)[0]
+    word = model.broadcast(state, sx, sy)
+    packed = model.pack_broadcast(word)
+    assert packed < 1 << model.BROADCAST_BITS
+    assert model.unpack_broadcast(packed) == word
+
+
+def test_rsqrt_table_accuracy():
+    worst = 0.0
+    for t in range((1 << 20), (1 << 22), 997):
+        value = model.rsqrt_lookup(t)
+        exact = 65536.0 / math.sqrt(t / float(1 << 20))
+        worst = max(worst, abs(value - exact))
+    # Chord error of linear interpolation on the first segment is about 6 LSB
+    assert worst < 7.0
