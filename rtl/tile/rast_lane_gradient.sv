@@ -30,16 +30,10 @@ module rast_lane_gradient (
 
   logic signed [27:0] k_step_x_s2;
   logic signed [27:0] k_step_y_s2;
-  logic signed [27:0] l_step_x_s2;
-  logic signed [27:0] l_step_y_s2;
-  logic signed [27:0] m_step_x_s2;
-  logic signed [27:0] m_step_y_s2;
   logic signed [27:0] k_step_x_s3;
   logic signed [27:0] k_step_y_s3;
   logic signed [27:0] k_step_x_s4;
   logic signed [27:0] k_step_y_s4;
-  logic signed [27:0] k_step_x_s5;
-  logic signed [27:0] k_step_y_s5;
   logic signed [23:0] k_s3;
   logic signed [23:0] k_s4;
   logic               kind_s3;
@@ -64,15 +58,13 @@ module rast_lane_gradient (
   logic signed [35:0] slope_y;
   logic signed [36:0] gradient_x;
   logic signed [36:0] gradient_y;
+  logic signed [36:0] gradient_x_negated;
+  logic signed [36:0] gradient_y_negated;
 
   // Steps
   always_ff @(posedge clk_s2) begin
     k_step_x_s2 <= k_step_x;
     k_step_y_s2 <= k_step_y;
-    l_step_x_s2 <= l_step_x;
-    l_step_y_s2 <= l_step_y;
-    m_step_x_s2 <= m_step_x;
-    m_step_y_s2 <= m_step_y;
   end
 
   always_ff @(posedge clk_s3) begin
@@ -89,65 +81,68 @@ module rast_lane_gradient (
     kind_s4     <= kind_s3;
   end
 
-  always_ff @(posedge clk_s5) begin
-    k_step_x_s5 <= k_step_x_s4;
-    k_step_y_s5 <= k_step_y_s4;
-  end
-
-  // l and m cross terms
+  // l and m cross terms, with the steps recoded in stage 2
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (32)
   ) u_l_term_x (
+    .clk_code    (clk_s2),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (l_factor),
-    .b           (m_step_x_s2),
+    .b           (m_step_x),
     .product     (l_term_x)
   );
 
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (32)
   ) u_m_term_x (
+    .clk_code    (clk_s2),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (m_factor),
-    .b           (l_step_x_s2),
+    .b           (l_step_x),
     .product     (m_term_x)
   );
 
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (32)
   ) u_l_term_y (
+    .clk_code    (clk_s2),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (l_factor),
-    .b           (m_step_y_s2),
+    .b           (m_step_y),
     .product     (l_term_y)
   );
 
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (32)
   ) u_m_term_y (
+    .clk_code    (clk_s2),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (m_factor),
-    .b           (l_step_y_s2),
+    .b           (l_step_y),
     .product     (m_term_y)
   );
 
@@ -172,42 +167,48 @@ module rast_lane_gradient (
     cross_y_s7 <= cross_y_s6;
   end
 
-  // Factor times the k steps
+  // Factor times the k steps, recoded in stage 5
   rast_lane_product #(
     .A_WIDTH   (29),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (36)
   ) u_slope_x (
+    .clk_code    (clk_s5),
     .clk_partial (clk_s6),
     .clk_sum     (clk_s7),
     .a           (factor_s5),
-    .b           (k_step_x_s5),
+    .b           (k_step_x_s4),
     .product     (slope_x)
   );
 
   rast_lane_product #(
     .A_WIDTH   (29),
     .B_WIDTH   (28),
-    .LOW_WIDTH (14),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (36)
   ) u_slope_y (
+    .clk_code    (clk_s5),
     .clk_partial (clk_s6),
     .clk_sum     (clk_s7),
     .a           (factor_s5),
-    .b           (k_step_y_s5),
+    .b           (k_step_y_s4),
     .product     (slope_y)
   );
 
-  // Gradient magnitudes
-  assign gradient_x = 37'(slope_x) - 37'(cross_x_s7);
-  assign gradient_y = 37'(slope_y) - 37'(cross_y_s7);
+  // Gradient magnitudes, both differences formed side by side
+  assign gradient_x         = 37'(slope_x) - 37'(cross_x_s7);
+  assign gradient_y         = 37'(slope_y) - 37'(cross_y_s7);
+  assign gradient_x_negated = 37'(cross_x_s7) - 37'(slope_x);
+  assign gradient_y_negated = 37'(cross_y_s7) - 37'(slope_y);
 
   always_ff @(posedge clk_s8) begin
-    gradient_x_magnitude <= gradient_x[36] ? 35'(-gradient_x) : gradient_x[34:0];
-    gradient_y_magnitude <= gradient_y[36] ? 35'(-gradient_y) : gradient_y[34:0];
+    gradient_x_magnitude <= gradient_x[36] ? gradient_x_negated[34:0] : gradient_x[34:0];
+    gradient_y_magnitude <= gradient_y[36] ? gradient_y_negated[34:0] : gradient_y[34:0];
   end
 
 endmodule

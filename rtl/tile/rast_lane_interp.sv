@@ -37,22 +37,27 @@ module rast_lane_interp (
 
   // Planes, modulo 2^24
   for (genvar p = 0; p < 3; p++) begin : g_plane
-    logic signed [25:0] offset_x;
-    logic signed [25:0] offset_y;
+    logic signed [25:0] single_x;
+    logic signed [25:0] double_x;
+    logic signed [25:0] single_y;
+    logic signed [25:0] double_y;
 
     rast_lane_offset #(.WIDTH(24)) u_offset_x (
-      .step     (plane_step_x[p]),
-      .select   (column),
-      .multiple (offset_x)
+      .step        (plane_step_x[p]),
+      .select      (column),
+      .single_term (single_x),
+      .double_term (double_x)
     );
 
     rast_lane_offset #(.WIDTH(24)) u_offset_y (
-      .step     (plane_step_y[p]),
-      .select   (row),
-      .multiple (offset_y)
+      .step        (plane_step_y[p]),
+      .select      (row),
+      .single_term (single_y),
+      .double_term (double_y)
     );
 
-    assign plane_value[p] = plane_origin[p] + offset_x[23:0] + offset_y[23:0];
+    assign plane_value[p] = plane_origin[p] + single_x[23:0] + double_x[23:0]
+                          + single_y[23:0] + double_y[23:0];
   end
 
   // A quadratic runs on the cubic datapath as k^2 * 1 - l * 1, with no m terms
@@ -67,23 +72,28 @@ module rast_lane_interp (
 
   // Edge functions, exact
   for (genvar e = 0; e < 3; e++) begin : g_edge
-    logic signed [23:0] offset_x;
-    logic signed [23:0] offset_y;
+    logic signed [23:0] single_x;
+    logic signed [23:0] double_x;
+    logic signed [23:0] single_y;
+    logic signed [23:0] double_y;
     logic signed [36:0] value;
 
     rast_lane_offset #(.WIDTH(22)) u_offset_x (
-      .step     (edge_step_x[e]),
-      .select   (column),
-      .multiple (offset_x)
+      .step        (edge_step_x[e]),
+      .select      (column),
+      .single_term (single_x),
+      .double_term (double_x)
     );
 
     rast_lane_offset #(.WIDTH(22)) u_offset_y (
-      .step     (edge_step_y[e]),
-      .select   (row),
-      .multiple (offset_y)
+      .step        (edge_step_y[e]),
+      .select      (row),
+      .single_term (single_y),
+      .double_term (double_y)
     );
 
-    assign value = 37'($signed(edge_origin[e])) + 37'(offset_x) + 37'(offset_y);
+    assign value = 37'($signed(edge_origin[e])) + 37'(single_x) + 37'(double_x)
+                 + 37'(single_y) + 37'(double_y);
     assign edge_inside[e] = ~value[36];
   end
 

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// rast_lane_offset.sv  Strap-selected multiple of a step
+// rast_lane_offset.sv  Strap-gated terms of a step multiple
 // ---------------------------------------------------------------------------
 
 module rast_lane_offset #(
@@ -7,24 +7,13 @@ module rast_lane_offset #(
 ) (
   input  logic signed [WIDTH-1:0] step,
   input  logic        [1:0]       select,
-  output logic signed [WIDTH+1:0] multiple
+  output logic signed [WIDTH+1:0] single_term,
+  output logic signed [WIDTH+1:0] double_term
 );
 
-  logic signed [WIDTH+1:0] single;
-  logic signed [WIDTH+1:0] double;
-  logic signed [WIDTH+1:0] triple;
-
-  assign single = (WIDTH+2)'(step);
-  assign double = single <<< 1;
-  assign triple = single + double;
-
-  always_comb begin
-    case (select)
-      2'd0:    multiple = '0;
-      2'd1:    multiple = single;
-      2'd2:    multiple = double;
-      default: multiple = triple;
-    endcase
-  end
+  // The multiple select * step is left as two terms, so that it joins the
+  // sum after it without an adder of its own for the triple.
+  assign single_term = select[0] ? (WIDTH+2)'(step) : '0;
+  assign double_term = select[1] ? (WIDTH+2)'(step) <<< 1 : '0;
 
 endmodule

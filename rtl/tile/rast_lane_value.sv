@@ -20,7 +20,6 @@ module rast_lane_value (
 );
 
   logic signed [23:0] k_factor_s3;
-  logic signed [23:0] k_factor_s4;
   logic signed [27:0] lm_product;
   logic signed [27:0] lm_product_s5;
   logic signed [27:0] lm_product_s6;
@@ -32,10 +31,11 @@ module rast_lane_value (
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (24),
-    .LOW_WIDTH (12),
+    .PARTS     (3),
     .SHIFT     (20),
     .OUT_WIDTH (27)
   ) u_square (
+    .clk_code    (clk_s3),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (k),
@@ -46,10 +46,11 @@ module rast_lane_value (
   rast_lane_product #(
     .A_WIDTH   (24),
     .B_WIDTH   (24),
-    .LOW_WIDTH (12),
+    .PARTS     (3),
     .SHIFT     (20),
     .OUT_WIDTH (28)
   ) u_cross (
+    .clk_code    (clk_s3),
     .clk_partial (clk_s3),
     .clk_sum     (clk_s4),
     .a           (l),
@@ -61,23 +62,21 @@ module rast_lane_value (
     k_factor_s3 <= k_factor;
   end
 
-  always_ff @(posedge clk_s4) begin
-    k_factor_s4 <= k_factor_s3;
-  end
-
-  // k^3
+  // k^3, with k recoded in stage 4
   rast_lane_product #(
-    .A_WIDTH   (24),
-    .B_WIDTH   (27),
-    .B_SIGNED  (1'b0),
-    .LOW_WIDTH (14),
+    .A_WIDTH   (27),
+    .A_SIGNED  (1'b0),
+    .B_WIDTH   (24),
+    .PARTS     (3),
+    .CODED     (1'b1),
     .SHIFT     (20),
     .OUT_WIDTH (31)
   ) u_cube (
+    .clk_code    (clk_s4),
     .clk_partial (clk_s5),
     .clk_sum     (clk_s6),
-    .a           (k_factor_s4),
-    .b           (square),
+    .a           (square),
+    .b           (k_factor_s3),
     .product     (cube)
   );
 

@@ -117,7 +117,7 @@ module rast_tile (
   logic [10:0]      gradient_x_norm;
   logic [10:0]      gradient_y_norm;
   logic [16:0]      value_norm;
-  logic [16:0]      value_norm_s14;
+  logic [16:0]      value_norm_s13;
   logic             zero_gradient;
   logic [16:0]      rsqrt;
   logic             scaled;
@@ -209,9 +209,10 @@ module rast_tile (
   rast_lane_coverage u_coverage (
     .clk               (clk),
     .rst_n             (rst_n),
+    .clk_s14           (stage_clk[14]),
     .clk_s15           (stage_clk[15]),
     .clk_s16           (stage_clk[16]),
-    .value_norm        (value_norm_s14),
+    .value_norm        (value_norm_s13),
     .rsqrt             (rsqrt),
     .scaled            (scaled),
     .valid_s16         (valid[16]),
@@ -243,10 +244,10 @@ module rast_tile (
     .data_out  (zero_gradient_s16)
   );
 
-  rast_lane_delay #(.WIDTH(17), .DEPTH(3)) u_value_delay (
-    .stage_clk (stage_clk[14:12]),
+  rast_lane_delay #(.WIDTH(17), .DEPTH(2)) u_value_delay (
+    .stage_clk (stage_clk[13:12]),
     .data_in   (value_norm),
-    .data_out  (value_norm_s14)
+    .data_out  (value_norm_s13)
   );
 
   // Scan chains are stitched in the layout
