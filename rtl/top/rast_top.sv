@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module rast_top #(
-  parameter int SCAN_CHAINS = 288,
+  parameter int SCAN_CHAINS = 304,
   parameter int CREDITS     = 32
 ) (
   input  logic                   clk,
