@@ -40,8 +40,8 @@ apb_prdata     out   32     pclk    APB read data
 apb_pready     out   1      pclk    APB ready
 apb_pslverr    out   1      pclk    APB slave error
 scan_en        in    1              scan shift enable, 0 in functional operation
-scan_in        in    288            scan chain inputs
-scan_out       out   288            scan chain outputs
+scan_in        in    304            scan chain inputs
+scan_out       out   304            scan chain outputs
 ============== ===== ====== ======= ===================================================
 
 Triangle input
@@ -78,7 +78,8 @@ Coverage output
 
 The block sends one word for each non-empty stamp, in the order given by the
 specification's walk order, with triangles in arrival order. ``cov_valid`` is
-high for one cycle for each word. The word is laid out as the following table
+high for one cycle for each word, and ``cov_data`` is zero whenever
+``cov_valid`` is low. The word is laid out as the following table
 gives.
 
 =============== ============== ==============================================
@@ -135,7 +136,10 @@ Address Name          Access Reset        Content
 0x028   CREDIT        RO     0x0000_0020  bits 5:0 credit count, bit 8 credit error
 ======= ============= ====== ============ ===============================================
 
-Unused bits read as zero and are ignored on writes.
+Unused bits read as zero and are ignored on writes. Register accesses and
+error responses complete without wait states. A write takes effect in the
+cycle that completes it. Any write to CTRL sends the configuration, whatever
+the value written.
 
 Configuration
 -------------
@@ -151,7 +155,12 @@ A write while a transfer is in progress is accepted at once. The newest
 configuration is sent when the transfer in progress completes, so the last
 write wins and no configuration in between is seen by the core.
 
-Setup takes the configuration once per triangle, when it starts the triangle.
+The core applies a configuration 3 to 4 ``clk`` edges after the ``pclk`` edge
+that completes the write. STATUS bit 0 is high from that write until the core
+has acknowledged the transfer, so a read of 0 means that the core holds the
+configuration of the registers.
+
+Setup takes the configuration once per triangle, when it accepts the triangle.
 A triangle uses the enable bit and the rectangle in force at that time for its
 box and for the clip mask of every stamp. A change therefore applies from the
 next triangle that setup starts.
@@ -161,8 +170,11 @@ Counter snapshots
 
 TRI_COUNT, STAMP_COUNT and CREDIT live in the core domain. A read of one of
 them requests a snapshot of all three through the handshake and holds
-``apb_pready`` low until the snapshot returns. The values are those of one
-core cycle. A read while the core is in reset, or during which the core enters
+``apb_pready`` low until the snapshot returns, 3 or 4 wait states. The values
+are those of one core cycle, taken when the request reaches ``clk``. The
+counters count events one cycle after they occur at the ports. TRI_COUNT
+counts every triangle transferred, also those that setup discards. Both
+counters wrap and are cleared only by ``rst_n``. A read while the core is in reset, or during which the core enters
 reset, ends at once with ``apb_pslverr`` high and read data 0.
 
 Errors
@@ -178,6 +190,18 @@ The two resets can be asserted alone or together and in any cycle. Each must
 be asserted for at least 4 cycles of the slower running clock: 20 ns in
 functional operation and 40 ns in scan shift. This covers the synchronizers
 of each reset in both domains and the four-phase handshakes.
+
+Entry and exit
+--------------
+
+The core enters reset at the third ``clk`` edge after ``rst_n`` falls and
+leaves it at the third edge after ``rst_n`` rises (the fourth if the first
+synchronizer flop resolves late). ``tri_ready`` and ``cov_valid`` are low in
+every cycle in which the core is in reset, and ``apb_pready`` is low in every
+cycle in which the APB side is in reset, because the port registers take the
+synchronized reset one edge ahead of the rest of the logic. Each domain sees
+the other's reset as it was applied there, through two more synchronizer
+flops, so STATUS bit 1 follows the core reset 2 to 3 ``pclk`` edges late.
 
 rst_n alone
 -----------
@@ -219,7 +243,7 @@ completes normally once the synchronized reset has ended.
 Scan
 ====
 
-``scan_en`` selects the shift mode. The block has 288 scan chains: chains
-16i to 16i+15 run through tile ``u_tile_i``, and chains 256 to 287 through the
+``scan_en`` selects the shift mode. The block has 304 scan chains: chains
+16i to 16i+15 run through tile ``u_tile_i``, and chains 256 to 303 through the
 top level. Each chain holds at most 250 flops of one clock. ``scan_out`` is 0
 in functional operation.

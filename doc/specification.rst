@@ -193,14 +193,31 @@ of the box. A near-vertical sliver then has no long run of empty rows (for
 example the hull (62, 0), (66, 400), (66.0625, 400), whose rows 38 to 60 hold
 no stamp).
 
+Setup timing
+------------
+
+Setup works in a fixed frame of 8 cycles. It takes the triangle at the head of
+the queue in frame cycle 0 when the core holds a configuration, and samples the
+enable bit and the clip rectangle in that cycle. The triangle leaves the queue
+in frame cycle 7, so the queue's second entry is free for the next triangle.
+The reciprocal divider produces 4 quotient bits per cycle. The results go into
+one of 3 triangle slots of 594 bits, taken in frame cycle 14 and filled at the
+end of cycle 20. Setup stalls only when no slot is free. A discarded triangle
+takes no slot. With the pipeline idle, the first stamp of a triangle is issued
+about 26 cycles after setup takes it.
+
+Slots are used and freed in order. A slot is freed when its last line has left
+the span dividers and its last stamp has passed the issue pipeline register.
+
 Span computation
 ----------------
 
 Each line's span is computed without search. For a row, each edge bounds the
 running coordinate from below or above by a ceiling or floor of a linear
 function of the row index divided by ``64*|a_j|``. A pipelined divider per edge
-computes the bound, saturated to the box, for two lines per cycle into a span
-FIFO. Empty lines produce no span. A hull whose first stamps lie far from its
+computes the bound, saturated to the box, with a 10-step restoring division
+for two lines per cycle into a span FIFO of 8 entries. Empty lines produce no
+span, and the span engine moves to the next triangle without a gap cycle. A hull whose first stamps lie far from its
 top vertex, for example beyond a clip edge, costs no search cycles.
 
 Issue
@@ -256,3 +273,158 @@ while the request is up. Both ends of both handshakes are cleared by either
 reset, so that no handshake waits on a domain in reset. The reset behaviour at
 the ports and the minimum reset length are given in the interface
 specification.
+
+Physical design
+===============
+
+Sizes
+-----
+
+The lane count is 16, as planned, because the first synthesis of the tile
+came to 22,142 cells, under the limit of 24,500 that would have called for
+fewer lanes. The top level came to far more than its planned 20,000 cells,
+because exact span computation, three triangle slots and time-shared setup
+multipliers cost more than the plan allowed. The planned sizes are corrected
+as the following table gives. The figures come from the first synthesis of
+each level with LVT cells at SS.
+
+============= ============ ============ =================================
+Level         Planned      Synthesized  Main contents
+============= ============ ============ =================================
+Tile (one)    24,000       22,142       17 stages, 2,886 flops, 16 clock gates
+Top logic     20,000       about 53,600 setup 23,700, traverser 13,600, issue 9,400
+Block         400,000      about 408,000 16 tiles and the top logic
+============= ============ ============ =================================
+
+Tile floorplan
+--------------
+
+The tile is square. Its core side is derived from the area of the
+scan-inserted netlist (3,365 um2) with a growth allowance of 12% for the
+clock tree and repair, at the target utilization of 58%:
+``sqrt(3365 * 1.12 / 0.58) = 80.6 um``, rounded up to an odd number of
+1.08 um steps (75 steps, 81.00 um). The die adds a 1.08 um margin on each
+side, 83.16 um. An odd number of steps keeps the pins of a mirrored copy on
+the top level's M4 and M5 tracks.
+
+Every signal pin lies near the upper-right corner of the tile in its R0
+orientation, which the top level turns toward the channel crossing of each
+group of four tiles. The following table gives the pin order.
+
+============ ======= ==================================================
+Edge         Layer   Pins from the corner
+============ ======= ==================================================
+Top          M5      clk, rst_n, bc_valid, bc_data[0:251], px_cov, lane_id
+Right        M4      bc_data[252:504], scan_en, scan_in, scan_out
+============ ======= ==================================================
+
+Pins are placed every 0.144 um (three tracks), starting 1.0 um from the
+corner. The tile routes signals on M1 to M5. Its supply grid has the M1 and
+M2 rails of the rows and M5 straps 0.12 um wide on a 5.4 um pitch for each
+pair, running the full height. The M5 straps are the tile's supply pins, so
+the top level's M8 straps land on them at any pitch.
+
+Tile port budgets
+-----------------
+
+The tile's port budgets are derived from the top level's timing as shares of
+the period, as the following table gives.
+
+===================== ======== ======== ===============================================
+Ports                 Input    Output   Reason
+===================== ======== ======== ===============================================
+bc_valid, bc_data,    40%, 5ps          clone clock-to-output with the wire, about 150 ps,
+rst_n                                   with margin. The minimum of 5 ps keeps hold
+                                        padding inside the tile (27 ps at FF less the
+                                        15 ps window of the top's tree and 6 ps for
+                                        flat timing)
+lane_id               40%               strap, registered at the tile input
+px_cov                         60%      wire to the collector, up to about 340 um
+scan_en, scan_in,     50%      50%      shift at 100 MHz
+scan_out
+===================== ======== ======== ===============================================
+
+Cells and scan
+--------------
+
+Synthesis maps to LVT cells only, and every flop to ``DFFHQN``. After the
+floorplan each flop is swapped for its scan twin ``SDFH``, and after global
+placement the flops are stitched by location into 16 chains of at most 250
+flops (181 in the first placement). ``SDFH`` has only an inverted output, so
+the chains invert at every flop. Timing repair may use SLVT cells, which are
+held to 32% of the cells at each level.
+
+Top floorplan
+-------------
+
+The outline is an L. Its bounding rectangle is ``W x H`` with ``W = 6p + g``
+and ``H = 4p``, where ``p`` is the tile pitch (tile side plus a channel of at
+most 10 um), ``g`` the width of the top-logic band and ``e = g/3`` the width of
+the coverage strip. The notch, ``x >= 2p + e`` and ``y >= 2p``, is then
+exactly one third of the rectangle and is left to the blend unit. The die is
+the L polygon itself, so no cell, wire or pin of the block lies in the notch.
+``flow/floorplan/rast_floorplan.py`` derives every coordinate from the tile
+size and the top's cell area, with the band and strip at 55% utilization, and
+asserts the notch, the channel widths and the pin sides.
+
+The tiles form four groups of 2 x 2. The following table gives the lanes of
+each group and the orientation of its tiles, chosen so that the pin corner
+of every tile faces the channel crossing at the group's centre, where the
+group's broadcast clones are placed.
+
+======= =============================== =======
+Group   Place                           Lanes
+======= =============================== =======
+A       left group, lower two rows      0 - 3
+B       left group, upper two rows      4 - 7
+C       right group, left two columns   8 - 11
+D       right group, right two columns  12 - 15
+======= =============================== =======
+
+Inside a group the tiles are lower-left R0, lower-right MY, upper-left MX
+and upper-right R180. Each group's clone region is its channel crossing and
+25 um of each channel arm.
+
+The ports are placed as the following table gives.
+
+================================== ================================================
+Ports                              Place
+================================== ================================================
+tri_valid, tri_data, tri_ready     left edge, at the band's height, M6
+cov_data[83:0]                     vertical notch edge from the inner corner, M4
+cov_valid, cov_credit,             horizontal notch edge from the inner corner, M5
+cov_data[147:84]
+APB, clk, rst_n, pclk, presetn     bottom edge under the band, M5
+scan chains of tile i              bottom edge under the tile's column
+scan_en and the top's chains       bottom edge beside the band
+================================== ================================================
+
+Top power grid
+--------------
+
+The top level has M1 and M2 rails in its rows, M5 straps every 5.4 um per
+rail in the band, the strip and the channels, M8 straps 1.6 um wide at
+20 um per rail and M9 straps 1.6 um wide at 6.25 um per rail. Via stacks join
+M8 to the tiles' M5 straps wherever they cross. The supply enters through
+flip-chip bumps on M9, 16 um pads on a 50 um pitch per rail, staggered with
+the other rail. Every M9 strap under a pad is a source point of the IR
+analysis, so that the analysis sees the width of the pad.
+
+The static IR limit of 2% per rail is shared out between the levels, because
+their drops add: 0.5% inside the tile and 1.5% in the top. The tile's own
+analysis is fed only at the points where the top's via stacks land on its M5
+straps, so the drop along those straps between stacks counts in the tile's
+share.
+
+Broadcast cloning
+-----------------
+
+About 480 broadcast and issue-control registers (``bc_valid``, ``bc_data`` and
+the tile reset) drive all 16 tiles. After global placement each of them is
+copied once per group, so that every copy drives exactly the four tiles of its
+group through one inverter (``SDFH`` has only an inverted output), and each
+copy is placed in its group's clone region. Each group gets its own clock
+gate for the broadcast data. The flow writes a table of every copy and its
+loads. Broadcast bits that synthesis finds constant are tied at the tile pins
+and have no copy. The copies are scan flops on ordinary chains, so the top
+has 48 chains of its own, sized for the copies.
