@@ -102,7 +102,7 @@ def graded(coverage):
 # Stamps near the curve with a chosen gradient
 # -----------------------------------------------------------------------------
 
-def near_curve(generator, kind, exponent, reference=(1.5, 1.5), wrap_origin=False):
+def near_curve(generator, kind, exponent, reference=(1.5, 1.5), wrap_origin=False, m_exponents=None):
     # Values are chosen at one reference pixel and carried back to the origin.
     gradient = 2.0 ** exponent
     angle = generator.uniform(0.0, 2.0 * math.pi)
@@ -131,7 +131,10 @@ def near_curve(generator, kind, exponent, reference=(1.5, 1.5), wrap_origin=Fals
         am = generator.uniform(-spread, spread)
         bm = generator.uniform(-spread, spread)
     else:
-        m = generator.choice([-1, 1]) * generator.uniform(0.5, 3.0)
+        if m_exponents is None:
+            m = generator.choice([-1, 1]) * generator.uniform(0.5, 3.0)
+        else:
+            m = generator.choice([-1, 1]) * 2.0 ** generator.uniform(*m_exponents)
         am = generator.uniform(-spread, spread)
         bm = generator.uniform(-spread, spread)
         l = (k ** 3 - value) / m
@@ -239,6 +242,178 @@ def random_word(generator):
 
 
 # -----------------------------------------------------------------------------
+# Stamps at the rounding edges of the reciprocal square root
+# -----------------------------------------------------------------------------
+
+def rsqrt_segment(magnitude):
+    scaled = magnitude < (1 << 20)
+    t = magnitude << 2 if scaled else magnitude
+    if t >= 1 << 21:
+        return scaled, 32 + ((t >> 16) & 31), t & 0xFFFF
+    return scaled, (t >> 15) & 31, (t & 0x7FFF) << 1
+
+
+def coverage_byte(half_width, distance):
+    c = max(0, min(256, (half_width << 4) + 128 - distance))
+    return (255 * c + 128) >> 8
+
+
+def fraction_digits(generator):
+    # Gradients that put each radix-4 digit pattern of the interpolation
+    # fraction next to a rounding edge of the correction, from below and from
+    # above, in both table halves and with and without the scaled square.
+    # There, one unit of error in that digit moves rsqrt by one. A sum of two
+    # squares is never 3 or 7 modulo 8, so digit 1 never takes the patterns
+    # 011 and 111, and digits 0 and 8 take only a few patterns.
+    found = {}
+    pairs = [(gx, gy) for gx in range(512, 1024) for gy in range(gx + 1)]
+    generator.shuffle(pairs)
+    for gx, gy in pairs:
+        scaled, index, fraction = rsqrt_segment(gx * gx + gy * gy)
+        slope = model.RSQRT_SLOPE[index]
+        residue = (slope * fraction + (1 << 15)) & 0xFFFF
+        extended = fraction << 1
+        for digit in range(9):
+            window = slope << (2 * digit)
+            pattern = (extended >> (2 * digit)) & 7
+            if residue < window:
+                found.setdefault((scaled, index >= 32, digit, pattern, -1), (gx, gy))
+            if residue >= (1 << 16) - window:
+                found.setdefault((scaled, index >= 32, digit, pattern, 1), (gx, gy))
+    return [(key, found[key]) for key in sorted(found)]
+
+
+def digit_edge(generator, key, gx, gy):
+    # k is flat, so the gradient is (-al, -bl) and f is set through l alone.
+    # f is picked so that rsqrt one unit off towards the edge moves the byte.
+    scaled, side = key[0], key[-1]
+    if generator.random() < 0.5:
+        gx, gy = gy, gx
+    gx *= generator.choice([-1, 1])
+    gy *= generator.choice([-1, 1])
+    magnitude = gx * gx + gy * gy
+    shift = 17 if scaled else 18
+    rsqrt = model.rsqrt_lookup(magnitude << 2 if scaled else magnitude)
+    moved = rsqrt - side
+
+    while True:
+        value = generator.randrange(256, (4000 << shift) // rsqrt)
+        distance = (value * rsqrt) >> shift
+        half_width = max(0, min(255, (distance - 128 + generator.randrange(16, 240)) >> 4))
+        if (value * moved) >> shift == distance:
+            continue
+        if coverage_byte(half_width, (value * moved) >> shift) != coverage_byte(half_width, distance):
+            break
+    f = generator.choice([-1, 1]) * value
+
+    lane = generator.randrange(model.LANES)
+    dx = lane % 4
+    dy = lane // 4
+    k = fixed(generator.uniform(-2.0, 2.0))
+    l = ((k * k) >> model.FRACTION_BITS) - f
+    word = {"kind": 0, "half_width": half_width, "clip_mask": 0xFFFF,
+            "k0": k, "ak": 0, "bk": 0, "al": -gx, "bl": -gy,
+            "l0": plane(l + dx * gx + dy * gy),
+            "m0": fixed(generator.uniform(-4.0, 4.0)),
+            "am": generator.randrange(-4096, 4096), "bm": generator.randrange(-4096, 4096)}
+    word.update(open_edges())
+
+    detail = model.lane_detail(word, lane)
+    assert (detail["f_n"], detail["gx_n"], detail["gy_n"]) == (f, gx, gy)
+    assert (detail["rsqrt"], detail["distance"]) == (rsqrt, distance)
+    return word
+
+
+# -----------------------------------------------------------------------------
+# Cubic stamps with a cross term at a floor edge
+# -----------------------------------------------------------------------------
+
+CROSS_TERMS = [("m", "bl"), ("m", "al"), ("l", "bm"), ("l", "am")]
+
+
+def probe(f, gx, gy, half_width):
+    # Coverage of one pixel with the given f and gradient
+    word = {"kind": 0, "half_width": half_width, "clip_mask": 0xFFFF,
+            "k0": 0, "ak": 0, "bk": 0, "l0": -f, "al": -gx, "bl": -gy, "m0": 0, "am": 0, "bm": 0}
+    word.update(open_edges())
+    return model.lane_pixel(word, 0)
+
+
+def edge_factor(generator, step_target, offset):
+    # A factor and a step whose exact product lies offset units away from a
+    # multiple of 2^20, with a floored product of about step_target
+    while True:
+        factor = generator.choice([-1, 1]) * fixed(2.0 ** generator.uniform(-3.0, 2.7))
+        step_value = int(round(step_target * ONE / factor))
+        if offset % 2:
+            step_value |= 1
+        elif offset and step_value % 4 == 0:
+            step_value += 2
+        if step_value == 0:
+            continue
+        zeros = (step_value & -step_value).bit_length() - 1
+        modulus = 1 << max(0, model.FRACTION_BITS - zeros)
+        residue = ((offset >> min(zeros, 1)) * pow((step_value >> zeros) % modulus, -1, modulus)) % modulus
+        factor += (residue - factor) % modulus
+        if abs(factor) >= 1 << 14 and abs(factor) < PLANE_LIMIT and (factor * step_value - offset) % ONE == 0:
+            return factor, step_value
+
+
+def cross_edge(generator, term, offset):
+    # The term's exact product sits at a floor edge of the lane pixel, and an
+    # error of one unit in that floored product changes the pixel's coverage.
+    # k is flat, so its products are zero and the gradient is the cross terms.
+    edge_name, edge_step = term
+    other_name = "l" if edge_name == "m" else "m"
+    lane = generator.randrange(model.LANES)
+    dx = lane % 4
+    dy = lane // 4
+    k = fixed(generator.uniform(-1.5, 1.5))
+    cube = (((k * k) >> model.FRACTION_BITS) * k) >> model.FRACTION_BITS
+    edge_value, edge_step_value = edge_factor(generator, generator.choice([-1, 1]) *
+                                              generator.uniform(300.0, 1000.0), offset)
+
+    for _ in range(400):
+        f = generator.choice([-1, 1]) * generator.randrange(64, 8000)
+        other_value = int(round((cube - f) * ONE / edge_value))
+        if abs(other_value) >= PLANE_LIMIT:
+            continue
+        values = {edge_name: edge_value, other_name: other_value}
+        steps = {edge_step: edge_step_value}
+        for name, step_name in CROSS_TERMS:
+            if step_name in steps:
+                continue
+            if values[name] == 0:
+                steps[step_name] = 0
+                continue
+            crossing = name == edge_name or step_name[0] == edge_step[0]
+            target = generator.uniform(-100.0, 100.0) if crossing else generator.uniform(-1000.0, 1000.0)
+            steps[step_name] = step(int(round(target * ONE / values[name])))
+
+        word = {"kind": 1, "clip_mask": 0xFFFF, "half_width": 0, "k0": k, "ak": 0, "bk": 0}
+        for name in ("l", "m"):
+            word["a" + name] = steps["a" + name]
+            word["b" + name] = steps["b" + name]
+            word[name + "0"] = plane(values[name] - dx * steps["a" + name] - dy * steps["b" + name])
+        word.update(open_edges())
+
+        detail = model.lane_detail(word, lane)
+        if detail["zero_gradient"] or detail["distance"] > 4000:
+            continue
+        word["half_width"] = max(0, (detail["distance"] - 128 + generator.randrange(16, 240)) >> 4)
+        f, gx, gy = detail["f"], detail["gx"], detail["gy"]
+        moved = 1 if offset >= 0 else -1
+        if edge_step[0] == "a":
+            changed = probe(f, gx + moved, gy, word["half_width"])
+        else:
+            changed = probe(f, gx, gy + moved, word["half_width"])
+        if changed != model.lane_pixel(word, lane):
+            assert (detail[edge_name] * word[edge_step] - offset) % ONE == 0
+            return word
+    return None
+
+
+# -----------------------------------------------------------------------------
 # Stamps of real hulls through the model's setup
 # -----------------------------------------------------------------------------
 
@@ -308,6 +483,17 @@ def stamp_pool(generator):
         pool.append(extreme(generator))
     for index in range(60):
         pool.append(random_word(generator))
+
+    for key, (gx, gy) in fraction_digits(generator):
+        pool.append(digit_edge(generator, key, gx, gy))
+    for index in range(96):
+        term = CROSS_TERMS[0] if index < 48 else CROSS_TERMS[1 + index % 3]
+        word = None
+        while word is None:
+            word = cross_edge(generator, term, index % 4 - 2)
+        pool.append(word)
+    for index in range(60):
+        pool.append(near_curve(generator, 1, generator.uniform(-10.0, -2.0), m_exponents=(-6.0, 2.9)))
 
     hulls = 0
     while hulls < 500:
