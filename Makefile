@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
+include tb/units/units.mk
 
 # ===========================================================================
 # Sources
@@ -32,7 +33,7 @@ TOP_SDC  := constraints/rast_top.sdc
 # Build folders
 # ===========================================================================
 
-TILE_BUILD   := build/tile
+TILE_BUILD   ?= build/tile
 TILE_SYNTH   := $(TILE_BUILD)/syn
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/rast_tile/base
 TILE_PLACED  := $(TILE_BUILD)/placed
@@ -47,9 +48,12 @@ SLOW_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*) $(wildcard $(LI
              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 FAST_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*) \
              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*) \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
-.PHONY: all rtl-check bench sim tile-synth tile-place tile-early top-synth top-early \
-        eqcheck-tile ci signoff clean-tile
+.PHONY: all rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
+        tile-final tile-abstract tile-image tile-signoff top-synth top-early eqcheck-tile ci \
+        signoff clean-tile
 
 all: tile-place
 
@@ -84,10 +88,13 @@ $(TILE_SYNTH)/rast_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 	$(call synthesize,rast_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_SYNTH),LVT)
 
 # The flow starts from this netlist and the constraints as its synthesis
-# results, and every step runs again whenever either changes.
-TILE_FLOW_FILES := $(wildcard flow/tile/*) $(wildcard flow/scripts/*)
+# results, and every step runs again whenever either changes. Settings of
+# the later stages are in route.mk and rerun only those stages.
+TILE_PLACE_FILES := flow/tile/config.mk flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
+                    flow/tile/scan_swap.tcl flow/tile/scan_stitch.tcl flow/scripts/scan.tcl \
+                    flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl
 
-$(TILE_PLACED)/rast_tile.def: $(TILE_SYNTH)/rast_tile.v $(TILE_SDC) $(TILE_FLOW_FILES)
+$(TILE_PLACED)/rast_tile.def: $(TILE_SYNTH)/rast_tile.v $(TILE_SDC) $(TILE_PLACE_FILES)
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects $(TILE_PLACED)
 	mkdir -p $(TILE_RESULTS) $(TILE_PLACED)
 	cp $(TILE_SYNTH)/rast_tile.v $(TILE_RESULTS)/1_2_yosys.v
@@ -122,6 +129,113 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 # ===========================================================================
+# Tile: clock tree, routing, GDS and abstract
+# ===========================================================================
+
+# Each stage starts from the database that the stage before saved, and the
+# reports of a stage lie in a folder of its own.
+TILE_CTS      := $(TILE_BUILD)/cts
+TILE_GRT      := $(TILE_BUILD)/grt
+TILE_ROUTED   := $(TILE_BUILD)/routed
+TILE_FINAL    := $(TILE_BUILD)/final
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_REPORTS  := $(TILE_BUILD)/reports/asap7/rast_tile/base
+TILE_STAGE_FILES := flow/tile/route.mk flow/tile/parasitics.tcl
+TILE_IMAGE    := doc/images/rast_tile.png
+
+# $(call tile_timing,ODB,PARASITICS,FOLDER) times the tree of a saved step in both modes
+define tile_timing
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode REPORT_ODB=$(1) REPORT_PARASITICS=$(2) REPORT_TREE=1 REPORT_SDC=$(TILE_SDC) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SET_RC=flow/tile/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT_FILE=$(3)/timing_$$mode.txt \
+	    $(call layout_script,flow/scripts/report_timing.tcl,$(3)/timing_$$mode.log) || exit 1; \
+	done
+	cat $(3)/timing_func.txt $(3)/timing_shift.txt
+endef
+
+# $(call tile_view,CORNER,LIBS) writes one corner's timing view in a session of its own
+define tile_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/rast_tile.spef \
+	VIEW_SDC=$(TILE_SDC) TILE_VIEW_SDC=1 SET_RC=flow/tile/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIB=$(TILE_ABSTRACT).new/rast_tile_$(1).lib $(3) \
+	  $(call layout_script,flow/scripts/write_views.tcl,$(TILE_ABSTRACT).new/$(1).log)
+endef
+
+# Clock tree, then repair against the port budgets of the built tree
+$(TILE_CTS)/timing_func.txt: $(TILE_PLACED)/rast_tile.def flow/tile/post_cts.tcl $(TILE_STAGE_FILES) \
+                             flow/scripts/report_timing.tcl
+	rm -rf $(TILE_CTS) && mkdir -p $(TILE_CTS)
+	$(TILE_FLOW) do-cts > $(TILE_CTS)/flow.log 2>&1 || { tail -30 $(TILE_CTS)/flow.log; exit 1; }
+	$(call tile_timing,$(TILE_RESULTS)/4_cts.odb,placement,$(TILE_CTS))
+
+# Global route, repair on its parasitics, congestion
+$(TILE_GRT)/timing_func.txt: $(TILE_CTS)/timing_func.txt
+	rm -rf $(TILE_GRT) && mkdir -p $(TILE_GRT)
+	$(TILE_FLOW) do-5_1_grt > $(TILE_GRT)/flow.log 2>&1 || { tail -30 $(TILE_GRT)/flow.log; exit 1; }
+	grep -E 'GRT-9038|GRT-9011|^Total ' $(TILE_GRT)/flow.log > $(TILE_GRT)/congestion.txt
+	$(call tile_timing,$(TILE_RESULTS)/5_1_grt.odb,global_routing,$(TILE_GRT))
+	tail -4 $(TILE_GRT)/congestion.txt
+
+# Detailed route and fill cells
+$(TILE_ROUTED)/drc.txt: $(TILE_GRT)/timing_func.txt flow/tile/post_route.tcl
+	rm -rf $(TILE_ROUTED) && mkdir -p $(TILE_ROUTED)
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TILE_ROUTED)/flow.log 2>&1 \
+	  || { tail -30 $(TILE_ROUTED)/flow.log; exit 1; }
+	echo "router_violations $$(grep -c '^violation type' $(TILE_REPORTS)/5_route_drc.rpt || true)" > $@
+	cat $@
+
+# Extraction, final database, DEF, netlist and the flow's GDS merge
+$(TILE_FINAL)/rast_tile.gds: $(TILE_ROUTED)/drc.txt
+	rm -rf $(TILE_FINAL) && mkdir -p $(TILE_FINAL)
+	$(TILE_FLOW) do-finish do-gds > $(TILE_FINAL)/flow.log 2>&1 || { tail -30 $(TILE_FINAL)/flow.log; exit 1; }
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/rast_tile.def
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/rast_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/rast_tile.spef
+	CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
+	  $(call layout_script,flow/scripts/check_layout.tcl,$(TILE_FINAL)/check_layout.log)
+	CHECK_ODB=$(TILE_RESULTS)/6_final.odb SCAN_CHAINS=16 SCAN_FIRST=0 SCAN_MAX_LENGTH=250 \
+	  $(call layout_script,flow/scripts/check_scan.tcl,$(TILE_FINAL)/check_scan.log)
+	tail -n 1 $(TILE_FINAL)/check_layout.log $(TILE_FINAL)/check_scan.log
+	EXPORT_ODB=$(TILE_RESULTS)/6_final.odb EXPORT_FIGURES=$(TILE_FINAL)/figures.txt \
+	  $(call layout_script,flow/scripts/export.tcl,$(TILE_FINAL)/export.log)
+	$(call tile_timing,$(TILE_RESULTS)/6_final.odb,$(TILE_FINAL)/rast_tile.spef,$(TILE_FINAL))
+	cat $(TILE_FINAL)/figures.txt
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+# Abstract LEF and one timing view for each corner of the top. The top's
+# flow reads this folder while it runs, so the views are written beside it
+# and moved in together.
+$(TILE_ABSTRACT)/rast_tile_slow.lib: $(TILE_FINAL)/rast_tile.gds flow/scripts/write_views.tcl $(TILE_SDC)
+	rm -rf $(TILE_ABSTRACT).new && mkdir -p $(TILE_ABSTRACT).new
+	$(call tile_view,typical,$(TYPICAL_LIBS))
+	$(call tile_view,fast,$(FAST_LIBS))
+	$(call tile_view,slow,$(SLOW_LIBS),VIEW_LEF=$(TILE_ABSTRACT).new/rast_tile.lef)
+	rm -rf $(TILE_ABSTRACT) && mv $(TILE_ABSTRACT).new $(TILE_ABSTRACT)
+
+tile-cts: $(TILE_CTS)/timing_func.txt
+
+tile-grt: $(TILE_GRT)/timing_func.txt
+
+tile-route: $(TILE_ROUTED)/drc.txt
+
+tile-final: $(TILE_FINAL)/rast_tile.gds
+
+tile-abstract: $(TILE_ABSTRACT)/rast_tile_slow.lib
+
+# Picture of the routed tile, drawn by OpenROAD from the final DEF
+tile-image: $(TILE_FINAL)/rast_tile.gds
+	mkdir -p $(dir $(TILE_IMAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_FINAL)/rast_tile.def IMAGE_FILE=$(TILE_IMAGE) \
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(TILE_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
+
+# Whole sign-off of the routed tile, into build/signoff/rast_tile
+tile-signoff: tile-final tile-abstract
+	signoff run signoff/rast_tile.toml
+
+# ===========================================================================
 # Top: synthesis for the early check
 # ===========================================================================
 
@@ -132,6 +246,172 @@ $(TOP_SYNTH)/rast_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 
 top-early: $(TOP_SYNTH)/rast_top.v
 	signoff run signoff/rast_top.toml --early $<
+
+# ===========================================================================
+# Top: layout to placement
+# ===========================================================================
+
+.PHONY: top-place top-cts top-grt top-route top-final top-image clean-top
+
+# The top reads each tile as its abstract: the LEF and one Liberty view a
+# corner. TOP_TILE_VIEWS may name another folder with the same four files,
+# to lay out the top before the tile is routed.
+TOP_TILE_VIEWS ?= $(TILE_ABSTRACT)
+TOP_VIEW_FILES := $(addprefix $(TOP_TILE_VIEWS)/,rast_tile.lef rast_tile_slow.lib rast_tile_typical.lib rast_tile_fast.lib)
+
+TOP_RESULTS  := $(TOP_BUILD)/results/asap7/rast_top/base
+TOP_REPORTS  := $(TOP_BUILD)/reports/asap7/rast_top/base
+TOP_PLACED   := $(TOP_BUILD)/placed
+TOP_SLOW     := $(SLOW_LIBS) $(TOP_TILE_VIEWS)/rast_tile_slow.lib
+TOP_FAST     := $(FAST_LIBS) $(TOP_TILE_VIEWS)/rast_tile_fast.lib
+TOP_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_TILE_VIEWS)/rast_tile.lef
+TOP_CHAINS   := 48
+TOP_BUMPS    := signoff/rast_top_bumps.toml
+TOP_CHAIN_0  := 256
+
+TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+            TILE_ABSTRACT=$(abspath $(TOP_TILE_VIEWS)) $(LAYOUT_VARS)
+
+TOP_PLACE_FILES := flow/top/config.mk flow/top/floorplan.tcl flow/top/footprint.tcl flow/top/scan_swap.tcl \
+                   flow/top/pdn.tcl flow/top/bumps.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl \
+                   flow/floorplan/rast_floorplan.py flow/scripts/clone_broadcast.tcl flow/scripts/scan.tcl \
+                   flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl \
+                   scripts/check_floorplan.py
+
+# $(call top_timing,ODB,PARASITICS,FOLDER,TREE) times a saved step in both modes
+define top_timing
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode REPORT_ODB=$(1) REPORT_PARASITICS=$(2) REPORT_TREE=$(4) REPORT_SDC=$(TOP_SDC) \
+	  SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT_FILE=$(3)/timing_$$mode.txt \
+	    $(call layout_script,flow/scripts/report_timing.tcl,$(3)/timing_$$mode.log) || exit 1; \
+	done
+	cat $(3)/timing_func.txt $(3)/timing_shift.txt
+endef
+
+# $(call top_runtime,FOLDER) lists the elapsed time of every step so far
+define top_runtime
+	cd $(TOP_BUILD)/logs/asap7/rast_top/base && grep -H '^Elapsed time' *.log \
+	  | sed -e 's/\.log:Elapsed time: / /' -e 's/\[h:\]min:sec.*//' > $(CURDIR)/$(1)/runtime.txt
+endef
+
+$(TOP_PLACED)/rast_top.def: $(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_PLACE_FILES) $(TOP_VIEW_FILES)
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_PLACED)
+	mkdir -p $(TOP_RESULTS) $(TOP_PLACED)
+	cp $(TOP_SYNTH)/rast_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan do-place do-3_6_place_repair_timing > $(TOP_PLACED)/flow.log 2>&1 \
+	  || { tail -30 $(TOP_PLACED)/flow.log; exit 1; }
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	  $(call layout_script,flow/scripts/check_layout.tcl,$(TOP_PLACED)/check_layout.log)
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TOP_CHAIN_0) SCAN_MAX_LENGTH=250 \
+	  $(call layout_script,flow/scripts/check_scan.tcl,$(TOP_PLACED)/check_scan.log)
+	tail -n 1 $(TOP_PLACED)/check_layout.log $(TOP_PLACED)/check_scan.log
+	EXPORT_ODB=$(TOP_RESULTS)/3_place.odb EXPORT_DEF=$@.tmp EXPORT_NETLIST=$(TOP_PLACED)/rast_top.v \
+	EXPORT_FIGURES=$(TOP_PLACED)/figures.txt \
+	  $(call layout_script,flow/scripts/export.tcl,$(TOP_PLACED)/export.log)
+	python3 scripts/check_floorplan.py --def $@.tmp --config flow/top/config.mk --limits signoff/rast_top.limits.toml \
+	  $(addprefix --lef ,$(TOP_LEFS)) > $(TOP_PLACED)/check_floorplan.log; status=$$?; \
+	  tail -n 12 $(TOP_PLACED)/check_floorplan.log; test $$status -eq 0
+	$(call top_timing,$(TOP_RESULTS)/3_place.odb,placement,$(TOP_PLACED),0)
+	$(call top_runtime,$(TOP_PLACED))
+	cp $(TOP_REPORTS)/clone_table.csv $(TOP_PLACED)/
+	cp $(TOP_REPORTS)/power_sources.toml $(TOP_BUMPS)
+	cat $(TOP_PLACED)/figures.txt $(TOP_PLACED)/runtime.txt
+	mv $@.tmp $@
+
+top-place: $(TOP_PLACED)/rast_top.def
+	python3 scripts/check_vt_mix.py $(TOP_PLACED)/rast_top.v
+
+clean-top:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \
+	  $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL)
+
+# ===========================================================================
+# Top: clock tree, routing and GDS
+# ===========================================================================
+
+# Each stage starts from the database that the stage before saved. The
+# tile clock pins are checked against the broadcast copies at every stage.
+TOP_CTS     := $(TOP_BUILD)/cts
+TOP_GRT     := $(TOP_BUILD)/grt
+TOP_ROUTED  := $(TOP_BUILD)/routed
+TOP_FINAL   := $(TOP_BUILD)/final
+TOP_IMAGE   := doc/images/rast_top.png
+TOP_STAGE_FILES := flow/top/route.mk flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl
+
+# $(call top_tile_clock,ODB,PARASITICS,FOLDER) compares each tile's clock pin
+# plus its insertion delay with the copies that feed the tile, at FF
+define top_tile_clock
+	CLOCK_ODB=$(1) CLOCK_PARASITICS=$(2) CLOCK_LIBS="$(TOP_FAST)" CLOCK_SDC=$(TOP_SDC) \
+	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(3)/tile_clock.tsv \
+	  $(call layout_script,flow/scripts/report_tile_clock.tcl,$(3)/tile_clock.log)
+	python3 scripts/check_tile_clock.py --report $(3)/tile_clock.tsv --lib $(TOP_TILE_VIEWS)/rast_tile_fast.lib \
+	  --window 15 | tee $(3)/tile_clock.txt
+endef
+
+$(TOP_CTS)/timing_func.txt: $(TOP_PLACED)/rast_top.def $(TOP_STAGE_FILES) flow/scripts/report_timing.tcl \
+                            flow/scripts/report_tile_clock.tcl scripts/check_tile_clock.py
+	rm -rf $(TOP_CTS) && mkdir -p $(TOP_CTS)
+	$(TOP_FLOW) do-cts > $(TOP_CTS)/flow.log 2>&1 || { tail -30 $(TOP_CTS)/flow.log; exit 1; }
+	$(call top_timing,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS),1)
+	$(call top_tile_clock,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS))
+
+# Global route, repair on its parasitics, congestion
+$(TOP_GRT)/timing_func.txt: $(TOP_CTS)/timing_func.txt
+	rm -rf $(TOP_GRT) && mkdir -p $(TOP_GRT)
+	$(TOP_FLOW) do-5_1_grt > $(TOP_GRT)/flow.log 2>&1 || { tail -30 $(TOP_GRT)/flow.log; exit 1; }
+	grep -E 'GRT-9038|GRT-9011|^Total ' $(TOP_GRT)/flow.log > $(TOP_GRT)/congestion.txt || true
+	$(call top_timing,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP_GRT),1)
+	$(call top_tile_clock,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP_GRT))
+	tail -4 $(TOP_GRT)/congestion.txt
+
+# Detailed route and fill cells
+$(TOP_ROUTED)/drc.txt: $(TOP_GRT)/timing_func.txt
+	rm -rf $(TOP_ROUTED) && mkdir -p $(TOP_ROUTED)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTED)/flow.log 2>&1 \
+	  || { tail -30 $(TOP_ROUTED)/flow.log; exit 1; }
+	echo "router_violations $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)" > $@
+	$(call top_runtime,$(TOP_ROUTED))
+	cat $@
+
+# Extraction, final database, DEF, netlist and the GDS merged with the tiles
+$(TOP_FINAL)/rast_top.gds: $(TOP_ROUTED)/drc.txt
+	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
+	$(TOP_FLOW) do-finish do-gds > $(TOP_FINAL)/flow.log 2>&1 || { tail -30 $(TOP_FINAL)/flow.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rast_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rast_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/rast_top.spef
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	  $(call layout_script,flow/scripts/check_layout.tcl,$(TOP_FINAL)/check_layout.log)
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TOP_CHAIN_0) SCAN_MAX_LENGTH=250 \
+	  $(call layout_script,flow/scripts/check_scan.tcl,$(TOP_FINAL)/check_scan.log)
+	tail -n 1 $(TOP_FINAL)/check_layout.log $(TOP_FINAL)/check_scan.log
+	EXPORT_ODB=$(TOP_RESULTS)/6_final.odb EXPORT_FIGURES=$(TOP_FINAL)/figures.txt \
+	  $(call layout_script,flow/scripts/export.tcl,$(TOP_FINAL)/export.log)
+	$(call top_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL),1)
+	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL))
+	cat $(TOP_FINAL)/figures.txt
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-cts: $(TOP_CTS)/timing_func.txt
+
+top-grt: $(TOP_GRT)/timing_func.txt
+
+top-route: $(TOP_ROUTED)/drc.txt
+
+top-final: $(TOP_FINAL)/rast_top.gds
+
+# Picture of the top from the latest DEF
+top-image:
+	mkdir -p $(dir $(TOP_IMAGE))
+	def=$$(ls -t $(TOP_FINAL)/rast_top.def $(TOP_PLACED)/rast_top.def 2>/dev/null | head -1); \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(TOP_IMAGE) IMAGE_LEFS="$(TOP_LEFS)" \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
 # ===========================================================================
 # Equivalence of the placed tile with its RTL

@@ -78,11 +78,14 @@
       "+test=sweep_core",
       "+test=sweep_apb",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rast_model.py",
-  "macros": ["rast_tile"],
+  "macros": [
+    "rast_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",

@@ -43,7 +43,6 @@ module rast_apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h5241_0100;
 
   logic [9:0] word;
-  logic       aligned;
   logic       hit_id;
   logic       hit_ctrl;
   logic       hit_clip_x;
@@ -58,18 +57,18 @@ module rast_apb_regs (
   logic       readable;
   logic       access_error;
 
-  assign word    = apb_paddr[11:2];
-  assign aligned = (apb_paddr[1:0] == 2'b00);
+  // Byte address bits 1:0 are ignored
+  assign word = apb_paddr[11:2];
 
-  assign hit_id          = aligned & (word == WORD_ID);
-  assign hit_ctrl        = aligned & (word == WORD_CTRL);
-  assign hit_clip_x      = aligned & (word == WORD_CLIP_X);
-  assign hit_clip_y      = aligned & (word == WORD_CLIP_Y);
-  assign hit_commit      = aligned & (word == WORD_COMMIT);
-  assign hit_status      = aligned & (word == WORD_STATUS);
-  assign hit_tri_count   = aligned & (word == WORD_TRI_COUNT);
-  assign hit_stamp_count = aligned & (word == WORD_STAMP_COUNT);
-  assign hit_credit      = aligned & (word == WORD_CREDIT);
+  assign hit_id          = (word == WORD_ID);
+  assign hit_ctrl        = (word == WORD_CTRL);
+  assign hit_clip_x      = (word == WORD_CLIP_X);
+  assign hit_clip_y      = (word == WORD_CLIP_Y);
+  assign hit_commit      = (word == WORD_COMMIT);
+  assign hit_status      = (word == WORD_STATUS);
+  assign hit_tri_count   = (word == WORD_TRI_COUNT);
+  assign hit_stamp_count = (word == WORD_STAMP_COUNT);
+  assign hit_credit      = (word == WORD_CREDIT);
   assign hit_snapshot    = hit_tri_count | hit_stamp_count | hit_credit;
 
   assign writable = hit_ctrl | hit_clip_x | hit_clip_y | hit_commit;

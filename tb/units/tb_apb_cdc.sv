@@ -417,8 +417,8 @@ module tb_apb_cdc;
     expect_error(1'b1, 12'h01C);
     expect_error(1'b0, 12'h02C);
     expect_error(1'b0, 12'hFFC);
-    expect_error(1'b1, 12'h006);
-    expect_error(1'b0, 12'h005);
+    expect_error(1'b1, 12'h01A);
+    read_expect(12'h003, 32'h5241_0100);
     read_expect(ADDR_ID, 32'h5241_0100);
 
     // Shadow clip, commit and enable

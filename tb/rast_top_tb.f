@@ -1,0 +1,3 @@
+tb/rast_top_tb_apb.sv
+tb/rast_top_tb_blend.sv
+tb/rast_top_tb.sv

@@ -1,0 +1,2 @@
+rtl/top/rast_credit.sv
+tb/units/tb_credit.sv
