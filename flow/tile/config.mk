@@ -56,10 +56,13 @@ export TILE_PIN_CORNER    = 1.0
 
 export POST_FLOORPLAN_TCL = $(TILE_DIR)/scan_swap.tcl
 
+# The top feeds each strap only every 20 um, where its M8 crosses. With
+# 0.12 um straps every 5.4 um the drop at the pin corner was 1.7%, and
+# these straps bring it under the tile's 0.5%.
 export PDN_TCL            = $(TILE_DIR)/pdn.tcl
-export TILE_STRAP_WIDTH   = 0.12
+export TILE_STRAP_WIDTH   = 0.216
 export TILE_STRAP_SPACING = 0.072
-export TILE_STRAP_PITCH   = 5.4
+export TILE_STRAP_PITCH   = 2.7
 export TILE_STRAP_OFFSET  = 1.35
 
 # ===========================================================================
@@ -74,16 +77,12 @@ export TILE_SCAN_CHAINS      = 16
 export SCAN_MAX_LENGTH       = 250
 
 # ===========================================================================
-# Clock tree
-# ===========================================================================
-
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TILE_DIR)/post_cts.tcl
-
-# ===========================================================================
-# Routing
+# Routing layers
 # ===========================================================================
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# Stages after placement have their own file, so that a change there
+# reruns the flow from the clock tree on.
+include $(TILE_DIR)/route.mk

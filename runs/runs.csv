@@ -1,0 +1,9 @@
+run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,commit or state
+rast_tile_place,rast_tile,placement,0.0543,0,0.0011,,,3991.8,49c9b23 with the route flow uncommitted
+rast_tile_first_route,rast_tile,sign-off,0.0674,0,0.0003,0,0,4241.5,49c9b23 with the route flow uncommitted
+rast_tile_hold_cells,rast_tile,final report,0.0603,0,0.0062,0,0,4166.2,trial of HB hold cells
+rast_tile_strap_312,rast_tile,final report,0.0408,0,-0.0009,0,0,4128.4,trial of 0.312 um straps every 5.4 um
+rast_tile_strap_408,rast_tile,final report,0.0315,0,0.0070,0,0,4140.7,trial of 0.408 um straps every 5.4 um
+rast_tile_strap_504,rast_tile,final report,0.0470,0,0.0064,8,0,4150.9,trial of 0.504 um straps every 5.4 um
+rast_tile_strap_216,rast_tile,final report,0.0492,0,0.0003,0,0,,trial of 0.216 um straps every 2.7 um
+rast_tile_route,rast_tile,sign-off,0.0585,0,0.0089,0,0,4143.9,49c9b23 with the route flow uncommitted
