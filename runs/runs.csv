@@ -7,3 +7,4 @@ rast_tile_strap_408,rast_tile,final report,0.0315,0,0.0070,0,0,4140.7,trial of 0
 rast_tile_strap_504,rast_tile,final report,0.0470,0,0.0064,8,0,4150.9,trial of 0.504 um straps every 5.4 um
 rast_tile_strap_216,rast_tile,final report,0.0492,0,0.0003,0,0,,trial of 0.216 um straps every 2.7 um
 rast_tile_route,rast_tile,sign-off,0.0585,0,0.0089,0,0,4143.9,49c9b23 with the route flow uncommitted
+rast_tile_resize,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,0d8f057 with TILE_GROWTH 8 uncommitted

@@ -77,9 +77,9 @@ output_ns = [0.0, 5.0]
 # tile's M5 straps wherever they cross. Each rail has an M8 strap every
 # 20 um, the two rails alternating every 10 um. The feeds assume that grid
 # at y = 5 + 20k um (VDD) and 15 + 20k um (VSS) in tile coordinates, as an
-# R0 copy in the lowest tile row sees it. The 32 strap pairs lie at
-# x = 2.718 + 2.7k um (VDD) and 2.430 + 2.7k um (VSS) on the 89.64 um die,
-# so these points change with the die.
+# R0 copy in the lowest tile row sees it. On the 87.48 um die the straps
+# lie at x = 2.718 + 2.7k um (31 VDD) and 2.430 + 2.7k um (32 VSS), so
+# these points change with the die.
 
 [power]
 sources.VDD = [
@@ -90,7 +90,7 @@ sources.VDD = [
   ["M5", 45.918,  5.0], ["M5", 48.618,  5.0], ["M5", 51.318,  5.0], ["M5", 54.018,  5.0],
   ["M5", 56.718,  5.0], ["M5", 59.418,  5.0], ["M5", 62.118,  5.0], ["M5", 64.818,  5.0],
   ["M5", 67.518,  5.0], ["M5", 70.218,  5.0], ["M5", 72.918,  5.0], ["M5", 75.618,  5.0],
-  ["M5", 78.318,  5.0], ["M5", 81.018,  5.0], ["M5", 83.718,  5.0], ["M5", 86.418,  5.0],
+  ["M5", 78.318,  5.0], ["M5", 81.018,  5.0], ["M5", 83.718,  5.0],
   ["M5",  2.718, 25.0], ["M5",  5.418, 25.0], ["M5",  8.118, 25.0], ["M5", 10.818, 25.0],
   ["M5", 13.518, 25.0], ["M5", 16.218, 25.0], ["M5", 18.918, 25.0], ["M5", 21.618, 25.0],
   ["M5", 24.318, 25.0], ["M5", 27.018, 25.0], ["M5", 29.718, 25.0], ["M5", 32.418, 25.0],
@@ -98,7 +98,7 @@ sources.VDD = [
   ["M5", 45.918, 25.0], ["M5", 48.618, 25.0], ["M5", 51.318, 25.0], ["M5", 54.018, 25.0],
   ["M5", 56.718, 25.0], ["M5", 59.418, 25.0], ["M5", 62.118, 25.0], ["M5", 64.818, 25.0],
   ["M5", 67.518, 25.0], ["M5", 70.218, 25.0], ["M5", 72.918, 25.0], ["M5", 75.618, 25.0],
-  ["M5", 78.318, 25.0], ["M5", 81.018, 25.0], ["M5", 83.718, 25.0], ["M5", 86.418, 25.0],
+  ["M5", 78.318, 25.0], ["M5", 81.018, 25.0], ["M5", 83.718, 25.0],
   ["M5",  2.718, 45.0], ["M5",  5.418, 45.0], ["M5",  8.118, 45.0], ["M5", 10.818, 45.0],
   ["M5", 13.518, 45.0], ["M5", 16.218, 45.0], ["M5", 18.918, 45.0], ["M5", 21.618, 45.0],
   ["M5", 24.318, 45.0], ["M5", 27.018, 45.0], ["M5", 29.718, 45.0], ["M5", 32.418, 45.0],
@@ -106,7 +106,7 @@ sources.VDD = [
   ["M5", 45.918, 45.0], ["M5", 48.618, 45.0], ["M5", 51.318, 45.0], ["M5", 54.018, 45.0],
   ["M5", 56.718, 45.0], ["M5", 59.418, 45.0], ["M5", 62.118, 45.0], ["M5", 64.818, 45.0],
   ["M5", 67.518, 45.0], ["M5", 70.218, 45.0], ["M5", 72.918, 45.0], ["M5", 75.618, 45.0],
-  ["M5", 78.318, 45.0], ["M5", 81.018, 45.0], ["M5", 83.718, 45.0], ["M5", 86.418, 45.0],
+  ["M5", 78.318, 45.0], ["M5", 81.018, 45.0], ["M5", 83.718, 45.0],
   ["M5",  2.718, 65.0], ["M5",  5.418, 65.0], ["M5",  8.118, 65.0], ["M5", 10.818, 65.0],
   ["M5", 13.518, 65.0], ["M5", 16.218, 65.0], ["M5", 18.918, 65.0], ["M5", 21.618, 65.0],
   ["M5", 24.318, 65.0], ["M5", 27.018, 65.0], ["M5", 29.718, 65.0], ["M5", 32.418, 65.0],
@@ -114,7 +114,7 @@ sources.VDD = [
   ["M5", 45.918, 65.0], ["M5", 48.618, 65.0], ["M5", 51.318, 65.0], ["M5", 54.018, 65.0],
   ["M5", 56.718, 65.0], ["M5", 59.418, 65.0], ["M5", 62.118, 65.0], ["M5", 64.818, 65.0],
   ["M5", 67.518, 65.0], ["M5", 70.218, 65.0], ["M5", 72.918, 65.0], ["M5", 75.618, 65.0],
-  ["M5", 78.318, 65.0], ["M5", 81.018, 65.0], ["M5", 83.718, 65.0], ["M5", 86.418, 65.0],
+  ["M5", 78.318, 65.0], ["M5", 81.018, 65.0], ["M5", 83.718, 65.0],
   ["M5",  2.718, 85.0], ["M5",  5.418, 85.0], ["M5",  8.118, 85.0], ["M5", 10.818, 85.0],
   ["M5", 13.518, 85.0], ["M5", 16.218, 85.0], ["M5", 18.918, 85.0], ["M5", 21.618, 85.0],
   ["M5", 24.318, 85.0], ["M5", 27.018, 85.0], ["M5", 29.718, 85.0], ["M5", 32.418, 85.0],
@@ -122,7 +122,7 @@ sources.VDD = [
   ["M5", 45.918, 85.0], ["M5", 48.618, 85.0], ["M5", 51.318, 85.0], ["M5", 54.018, 85.0],
   ["M5", 56.718, 85.0], ["M5", 59.418, 85.0], ["M5", 62.118, 85.0], ["M5", 64.818, 85.0],
   ["M5", 67.518, 85.0], ["M5", 70.218, 85.0], ["M5", 72.918, 85.0], ["M5", 75.618, 85.0],
-  ["M5", 78.318, 85.0], ["M5", 81.018, 85.0], ["M5", 83.718, 85.0], ["M5", 86.418, 85.0],
+  ["M5", 78.318, 85.0], ["M5", 81.018, 85.0], ["M5", 83.718, 85.0],
 ]
 sources.VSS = [
   ["M5",  2.430, 15.0], ["M5",  5.130, 15.0], ["M5",  7.830, 15.0], ["M5", 10.530, 15.0],

@@ -44,9 +44,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_A
 # Otherwise the flow sizes cells up against wire-load models at this step.
 export REMOVE_ABC_BUFFERS = 1
 
+# The routed cells and taps came to 7.9% over the scan netlist, and 8% of
+# growth gives the 87.48 um die (81 steps) that holds them at 57.4%.
 export PRE_FLOORPLAN_TCL  = $(TILE_DIR)/floorplan.tcl
 export TILE_UTILIZATION   = 58
-export TILE_GROWTH        = 12
+export TILE_GROWTH        = 8
 export TILE_GRID          = 1.08
 export TILE_MARGIN        = 1.08
 
