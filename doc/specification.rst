@@ -282,7 +282,8 @@ Sizes
 
 The lane count is 16, as planned, because the first synthesis of the tile
 came to 22,142 cells, under the limit of 24,500 that would have called for
-fewer lanes. The top level came to far more than its planned 20,000 cells,
+fewer lanes. Rebalancing the lane's stages for timing then added 12% (radix-4
+partial products formed a stage early), which the table includes. The top level came to far more than its planned 20,000 cells,
 because exact span computation, three triangle slots and time-shared setup
 multipliers cost more than the plan allowed. The planned sizes are corrected
 as the following table gives. The figures come from the first synthesis of
@@ -291,20 +292,23 @@ each level with LVT cells at SS.
 ============= ============ ============ =================================
 Level         Planned      Synthesized  Main contents
 ============= ============ ============ =================================
-Tile (one)    24,000       22,142       17 stages, 2,886 flops, 16 clock gates
+Tile (one)    24,000       25,365       17 stages, 3,291 flops, 16 clock gates
 Top logic     20,000       about 53,600 setup 23,700, traverser 13,600, issue 9,400
-Block         400,000      about 408,000 16 tiles and the top logic
+Block         400,000      about 459,000 16 tiles and the top logic
 ============= ============ ============ =================================
 
 Tile floorplan
 --------------
 
 The tile is square. Its core side is derived from the area of the
-scan-inserted netlist (3,365 um2) with a growth allowance of 12% for the
-clock tree and repair, at the target utilization of 58%:
-``sqrt(3365 * 1.12 / 0.58) = 80.6 um``, rounded up to an odd number of
-1.08 um steps (75 steps, 81.00 um). The die adds a 1.08 um margin on each
-side, 83.16 um. An odd number of steps keeps the pins of a mirrored copy on
+scan-inserted netlist with a growth allowance for the clock tree and repair,
+at the target utilization of 58%. The first routed tile grew 7.9% from the
+scan netlist, so the allowance is 8%:
+with the rebalanced lane's scan netlist of 3,872.8 um2 this gives
+``sqrt(3872.8 * 1.08 / 0.58) = 84.9 um``, rounded up to an odd number of
+1.08 um steps (79 steps would not hold it, so 81 steps), a core of 85.32 um
+and a die of 87.48 um with a 1.08 um margin on each side. The routed
+tile then reads 57.6% (run ``rast_tile_resize``). An odd number of steps keeps the pins of a mirrored copy on
 the top level's M4 and M5 tracks.
 
 Every signal pin lies near the upper-right corner of the tile in its R0
@@ -323,6 +327,34 @@ corner. The tile routes signals on M1 to M5. Its supply grid has the M1 and
 M2 rails of the rows and M5 straps 0.12 um wide on a 5.4 um pitch for each
 pair, running the full height. The M5 straps are the tile's supply pins, so
 the top level's M8 straps land on them at any pitch.
+
+The M5 straps are 0.216 um wide with 0.072 um spacing, on a 2.7 um pitch for
+each VDD and VSS pair. Narrower straps on a 5.4 um pitch dropped 1.68% on VSS
+in the tile's first routed run, because the inputs, the clock root and most
+hold buffers sit at the pin corner and the top feeds each strap only every
+20 um per rail. The tile's drop analysis feeds VDD at ``y = 5 + 20k`` um and VSS
+at ``y = 15 + 20k`` um in tile coordinates, where the top's M8 straps cross.
+The tile rows of the top see four phases of the M8 straps. The worst of them
+(the third row, whose last VDD feed lies 16.4 um below the pin corner) reads
+0.462% on VDD, under the tile's share of 0.5% (run ``rast_tile_resize``). A
+change of the top's M8 offset or of the tile pitch moves the phases and needs
+the check again.
+
+Tile clock tree and repair
+--------------------------
+
+The tile's clock tree uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers with
+clock wires estimated on M5. Hold is repaired with a margin of 6 ps after the
+clock tree, after global route and after detailed route on extracted
+parasitics, where the fast corner loses 2 to 10 ps against the global-route
+estimate. The HB delay cells may be used for hold. Every tile input port
+drives exactly one buffer, and the port nets are frozen from the clock tree
+on, so that repair cannot remove that buffer.
+
+The tile's timing views are written in the layout mode (functional periods,
+``scan_en`` free), one corner per session, from constraints without the
+driving cell on the clock and with a source latency of 0, because a session
+with several corners gives the fast view the slow clock-to-output.
 
 Tile port budgets
 -----------------
