@@ -51,7 +51,7 @@ FAST_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*) $(wildcard $(LI
 TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*) \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
-.PHONY: all rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
+.PHONY: all model-check mutants rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
         tile-final tile-abstract tile-image tile-signoff top-synth top-early eqcheck-tile ci \
         signoff clean-tile
 
@@ -334,14 +334,16 @@ clean-top:
 # Top: clock tree, routing and GDS
 # ===========================================================================
 
-# Each stage starts from the database that the stage before saved. The
-# tile clock pins are checked against the broadcast copies at every stage.
+# Each stage starts from the database that the stage before saved, and its
+# summary is written only when every check of the stage passed. The tile
+# clock pins are checked against the broadcast copies at every stage.
 TOP_CTS     := $(TOP_BUILD)/cts
 TOP_GRT     := $(TOP_BUILD)/grt
 TOP_ROUTED  := $(TOP_BUILD)/routed
 TOP_FINAL   := $(TOP_BUILD)/final
 TOP_IMAGE   := doc/images/rast_top.png
-TOP_STAGE_FILES := flow/top/route.mk flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl
+TOP_STAGE_FILES := flow/top/route.mk flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
+                   flow/top/tile_clock.tcl
 
 # $(call top_tile_clock,ODB,PARASITICS,FOLDER) compares each tile's clock pin
 # plus its insertion delay with the copies that feed the tile, at FF
@@ -353,27 +355,31 @@ define top_tile_clock
 	  --window 15 | tee $(3)/tile_clock.txt
 endef
 
-$(TOP_CTS)/timing_func.txt: $(TOP_PLACED)/rast_top.def $(TOP_STAGE_FILES) flow/scripts/report_timing.tcl \
-                            flow/scripts/report_tile_clock.tcl scripts/check_tile_clock.py
+$(TOP_CTS)/summary.txt: $(TOP_PLACED)/rast_top.def $(TOP_STAGE_FILES) flow/scripts/report_timing.tcl \
+                         flow/scripts/report_tile_clock.tcl scripts/check_tile_clock.py
 	rm -rf $(TOP_CTS) && mkdir -p $(TOP_CTS)
 	$(TOP_FLOW) do-cts > $(TOP_CTS)/flow.log 2>&1 || { tail -30 $(TOP_CTS)/flow.log; exit 1; }
 	$(call top_timing,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS),1)
 	$(call top_tile_clock,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS))
+	cat $(TOP_CTS)/timing_func.txt $(TOP_CTS)/timing_shift.txt $(TOP_CTS)/tile_clock.txt > $@
 
 # Global route, repair on its parasitics, congestion
-$(TOP_GRT)/timing_func.txt: $(TOP_CTS)/timing_func.txt
+$(TOP_GRT)/summary.txt: $(TOP_CTS)/summary.txt
 	rm -rf $(TOP_GRT) && mkdir -p $(TOP_GRT)
 	$(TOP_FLOW) do-5_1_grt > $(TOP_GRT)/flow.log 2>&1 || { tail -30 $(TOP_GRT)/flow.log; exit 1; }
 	grep -E 'GRT-9038|GRT-9011|^Total ' $(TOP_GRT)/flow.log > $(TOP_GRT)/congestion.txt || true
 	$(call top_timing,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP_GRT),1)
-	$(call top_tile_clock,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP_GRT))
 	tail -4 $(TOP_GRT)/congestion.txt
+	$(call top_tile_clock,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP_GRT))
+	cat $(TOP_GRT)/timing_func.txt $(TOP_GRT)/timing_shift.txt $(TOP_GRT)/congestion.txt $(TOP_GRT)/tile_clock.txt > $@
 
 # Detailed route and fill cells
-$(TOP_ROUTED)/drc.txt: $(TOP_GRT)/timing_func.txt
+$(TOP_ROUTED)/drc.txt: $(TOP_GRT)/summary.txt
 	rm -rf $(TOP_ROUTED) && mkdir -p $(TOP_ROUTED)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTED)/flow.log 2>&1 \
 	  || { tail -30 $(TOP_ROUTED)/flow.log; exit 1; }
+	EXPORT_ODB=$(TOP_RESULTS)/5_route.odb EXPORT_DEF=$(TOP_ROUTED)/rast_top.def EXPORT_FIGURES=$(TOP_ROUTED)/figures.txt \
+	  $(call layout_script,flow/scripts/export.tcl,$(TOP_ROUTED)/export.log)
 	echo "router_violations $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)" > $@
 	$(call top_runtime,$(TOP_ROUTED))
 	cat $@
@@ -397,9 +403,9 @@ $(TOP_FINAL)/rast_top.gds: $(TOP_ROUTED)/drc.txt
 	cat $(TOP_FINAL)/figures.txt
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-top-cts: $(TOP_CTS)/timing_func.txt
+top-cts: $(TOP_CTS)/summary.txt
 
-top-grt: $(TOP_GRT)/timing_func.txt
+top-grt: $(TOP_GRT)/summary.txt
 
 top-route: $(TOP_ROUTED)/drc.txt
 
@@ -408,9 +414,9 @@ top-final: $(TOP_FINAL)/rast_top.gds
 # Picture of the top from the latest DEF
 top-image:
 	mkdir -p $(dir $(TOP_IMAGE))
-	def=$$(ls -t $(TOP_FINAL)/rast_top.def $(TOP_PLACED)/rast_top.def 2>/dev/null | head -1); \
+	def=$$(ls -t $(TOP_FINAL)/rast_top.def $(TOP_ROUTED)/rast_top.def $(TOP_PLACED)/rast_top.def 2>/dev/null | head -1); \
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(TOP_IMAGE) IMAGE_LEFS="$(TOP_LEFS)" \
-	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
 # ===========================================================================
@@ -424,7 +430,16 @@ eqcheck-tile: $(TILE_PLACED)/rast_tile.def
 # CI and sign-off
 # ===========================================================================
 
-ci: rtl-check bench tile-place tile-early top-early eqcheck-tile
+model-check:
+	python3 -m pytest -q tests
+
+# The mutant draws rerun every bench run many times, so each level gets its
+# own output folder and runs on four threads.
+mutants:
+	signoff run signoff/rast_tile.toml --only mutants -j $(THREADS) --out build/signoff/rast_tile.mutants
+	signoff run signoff/rast_top.toml --only mutants -j $(THREADS) --out build/signoff/rast_top.mutants
+
+ci: model-check units rtl-check bench mutants tile-place tile-early top-early eqcheck-tile
 
 # Only the levels' layouts to placement exist so far. The whole run is
 # made here all the same and fails on every check whose files are missing.

@@ -2,7 +2,9 @@
 # rast_top.toml  Sign-off of the top level with 16 hardened tiles
 # ---------------------------------------------------------------------------
 
-include = "signoff/rast_top.limits.toml"
+# The bump feed points are written by the top flow from the M9 straps, and
+# must be written again whenever the outline changes.
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top_bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -29,6 +29,10 @@ TILE_ABSTRACT ?= $(PROJECT_DIR)/build/tile/abstract
 export TILE_LEF      = $(TILE_ABSTRACT)/rast_tile.lef
 export ADDITIONAL_LEFS = $(TILE_LEF)
 
+# The GDS merge takes the routed tile's own layout.
+TILE_GDS ?= $(PROJECT_DIR)/build/tile/final/rast_tile.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+
 # ===========================================================================
 # Libraries and corners
 # ===========================================================================
@@ -95,3 +99,7 @@ export SCAN_MAX_LENGTH       = 250
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# Stages after placement have their own file, so that a change there
+# reruns the flow from the clock tree on.
+include $(TOP_DIR)/route.mk

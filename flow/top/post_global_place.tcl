@@ -16,5 +16,8 @@ source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 # the ports themselves and not buffers of constants.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
+# Cells made by the clone step have no supply nets yet
+global_connect
+
 estimate_parasitics -placement
 puts "post_global_place: worst slack before repair [format %.1f [worst_slack -max]] ps"
