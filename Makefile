@@ -297,6 +297,9 @@ define top_runtime
 	  | sed -e 's/\.log:Elapsed time: / /' -e 's/\[h:\]min:sec.*//' > $(CURDIR)/$(1)/runtime.txt
 endef
 
+# The flow's clock tree step starts from 3_place.odb, so the placement that
+# was repaired for setup takes its place. The bump feed points go to the
+# sign-off configuration.
 $(TOP_PLACED)/rast_top.def: $(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_PLACE_FILES) $(TOP_VIEW_FILES)
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_PLACED)
 	mkdir -p $(TOP_RESULTS) $(TOP_PLACED)

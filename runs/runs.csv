@@ -8,3 +8,6 @@ rast_tile_strap_504,rast_tile,final report,0.0470,0,0.0064,8,0,4150.9,trial of 0
 rast_tile_strap_216,rast_tile,final report,0.0492,0,0.0003,0,0,,trial of 0.216 um straps every 2.7 um
 rast_tile_route,rast_tile,sign-off,0.0585,0,0.0089,0,0,4143.9,49c9b23 with the route flow uncommitted
 rast_tile_resize,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,0d8f057 with TILE_GROWTH 8 uncommitted
+rast_top_first_place,rast_top,placement,-0.2057,-21.295,0.0058,,,8712.5,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
+rast_top_first_place,rast_top,clock tree,-0.2060,-29.283,-0.0385,,,,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
+rast_top_first_place,rast_top,global route,-0.2290,-37.770,-0.0791,1722,,,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
