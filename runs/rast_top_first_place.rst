@@ -116,3 +116,9 @@ Open items
   ones disagree, which is not yet explained.
 - Detailed routing, DRC, extraction, the final views and the GDS merge were
   not run. No sign-off check was run on this layout.
+- A trial that registered the plane products' operands a cycle ahead kept
+  the datapath bench bit-exact, but synthesis of ``rast_setup`` alone at
+  750 ps then missed by 98 ps on the edge dot product's operand select
+  (against 91 ps on the reciprocal divider before), so the cut must cover
+  the plane products, the edge dot products and the divider step together.
+  The trial was not kept, and no layout was run with it.
