@@ -23,6 +23,20 @@ module rast_top_tb;
   // two synchronizer flops, the flop that takes the reset, one in reserve.
   localparam int  RESET_GRACE   = 5;
 
+  // The core takes rst_n on the third clk edge after the pin changes, and
+  // the port registers are low from that edge on.
+  localparam int  RESET_EDGES   = 3;
+
+  // Setup holds each triangle for one frame, so tri_ready may stay low for
+  // at most the head's wait for its frame plus the frame itself.
+  localparam int  FRAME_CYCLES  = 8;
+  localparam int  READY_LOW_MAX = 2 * FRAME_CYCLES;
+
+  // A snapshot read takes 3 or 4 wait states. The APB side sees the core
+  // leave reset within 4 clk edges and 4 pclk edges of the rst_n release.
+  localparam int  SNAPSHOT_WAITS_MIN = 3;
+  localparam int  SNAPSHOT_WAITS_MAX = 4;
+
   // pclk runs 0.6% slow so that its edges walk across every phase of clk.
   localparam real PCLK_PERIOD   = 5.03;
   localparam real PCLK_OFFSET   = 0.37;
@@ -117,6 +131,7 @@ module rast_top_tb;
 
   // Tessellator
   int     send_queue [$];
+  int     send_gaps [$];
   int     send_gap_max;
   logic   send_junk;
   logic   tess_flush;
@@ -137,9 +152,18 @@ module rast_top_tb;
   longint word_count;
   longint last_word_cycle;
   longint last_activity;
-  int     core_reset_age;
+  int     core_entry_edges;
+  int     core_exit_edges;
   realtime core_reset_time;
+  realtime core_release_time;
+  realtime last_edge_time;
   int     dropped;
+
+  // Triangle queue as seen from the port
+  longint queue_free_cycle;
+  longint queue_leave_cycle;
+  logic   queue_watch;
+  int     ready_low_run;
 
   // Throughput window
   logic   window_open;
@@ -198,6 +222,8 @@ module rast_top_tb;
   logic [31:0] apb_request_wdata;
   logic        apb_probe;
   int          apb_done;
+  realtime     apb_issue_time;
+  int          apb_issue_count;
   logic [31:0] apb_result_data;
   logic        apb_result_error;
   logic        apb_result_aborted;
@@ -341,6 +367,7 @@ module rast_top_tb;
       tri_valid = 1'b0;
     end else if (tess_flush) begin
       send_queue.delete();
+      send_gaps.delete();
       tri_loaded = 1'b0;
       tri_taken  = 1'b0;
       tri_gap    = 0;
@@ -350,7 +377,10 @@ module rast_top_tb;
       if (tri_taken) begin
         tri_loaded = 1'b0;
         tri_taken  = 1'b0;
-        tri_gap    = (send_gap_max > 0) ? $urandom_range(send_gap_max, 0) : 0;
+        if (send_gaps.size() > 0)
+          tri_gap = send_gaps.pop_front();
+        else
+          tri_gap = (send_gap_max > 0) ? $urandom_range(send_gap_max, 0) : 0;
       end
       if (!tri_loaded) begin
         if (tri_gap > 0)
@@ -442,13 +472,61 @@ module rast_top_tb;
     end
   endtask
 
+  // Edges are counted from the pin change. An edge at the very time of a
+  // fall is not counted and one at the time of a rise is, so that a race
+  // between the bench and the synchronizer can only delay the checks.
+  task automatic track_core_reset();
+    if (rst_n !== 1'b1) begin
+      if ($realtime > core_reset_time)
+        core_entry_edges++;
+      core_exit_edges = 0;
+    end else begin
+      if (core_exit_edges == 0)
+        core_exit_edges = (core_entry_edges > 0 && core_release_time <= last_edge_time) ? 2 : 1;
+      else if (core_exit_edges <= RESET_EDGES)
+        core_exit_edges++;
+      core_entry_edges = 0;
+    end
+    last_edge_time = $realtime;
+  endtask
+
+  // The head leaves the queue in the last cycle of its frame at the
+  // earliest, frames are at least FRAME_CYCLES apart, and a push may meet
+  // that pop. So tri_ready high allows a push only once the triangle two
+  // places back can have left.
+  task automatic check_queue(input logic in_reset);
+    if (in_reset || rst_n !== 1'b1) begin
+      queue_free_cycle  = 0;
+      queue_leave_cycle = 0;
+      ready_low_run     = 0;
+      return;
+    end
+
+    if (tri_ready === 1'b1 && cycle < queue_free_cycle)
+      fail($sformatf("tri_ready is high %0d cycles before the queue can hold another triangle",
+                     queue_free_cycle - cycle));
+
+    if (tri_valid && tri_ready === 1'b1) begin
+      queue_free_cycle  = queue_leave_cycle;
+      queue_leave_cycle = ((cycle > queue_leave_cycle) ? cycle : queue_leave_cycle) + FRAME_CYCLES;
+    end
+
+    if (queue_watch && tri_ready === 1'b0)
+      ready_low_run++;
+    else
+      ready_low_run = 0;
+    if (ready_low_run > READY_LOW_MAX)
+      fail($sformatf("tri_ready low for %0d cycles while setup runs freely", ready_low_run));
+  endtask
+
   always @(posedge clk) begin
+    logic in_reset;
     cycle++;
     if (running) begin
-      if (rst_n === 1'b1)
-        core_reset_age = 0;
-      else
-        core_reset_age++;
+      track_core_reset();
+      in_reset = (core_entry_edges > RESET_EDGES) || (core_exit_edges > 0 && core_exit_edges <= RESET_EDGES);
+
+      check_queue(in_reset);
 
       if (tri_valid && tri_ready === 1'b1) begin
         if (tri_junk)
@@ -462,21 +540,23 @@ module rast_top_tb;
         tri_taken     = 1'b1;
       end
 
-      if (core_reset_age > RESET_GRACE) begin
-        if (core_reset_age == RESET_GRACE + 1)
+      if (in_reset) begin
+        if (core_entry_edges == RESET_EDGES + 1)
           flush_expectations();
         if (tri_ready !== 1'b0)
-          fail($sformatf("tri_ready is %b during rst_n", tri_ready));
+          fail($sformatf("tri_ready is %b with the core in reset", tri_ready));
         if (cov_valid !== 1'b0)
-          fail($sformatf("cov_valid is %b during rst_n", cov_valid));
+          fail($sformatf("cov_valid is %b with the core in reset", cov_valid));
+        else if (cov_data !== '0)
+          fail($sformatf("cov_data is %h with the core in reset", cov_data));
       end else begin
         if (cov_valid === 1'b1)
           check_word(cov_data);
         else if (cov_valid !== 1'b0)
           fail($sformatf("cov_valid is %b", cov_valid));
-        else if (core_reset_age == 0 && cov_data !== '0)
+        else if (cov_data !== '0)
           fail($sformatf("cov_data is %h while cov_valid is low", cov_data));
-        if (core_reset_age == 0 && tri_ready !== 1'b0 && tri_ready !== 1'b1)
+        if (rst_n === 1'b1 && tri_ready !== 1'b0 && tri_ready !== 1'b1)
           fail($sformatf("tri_ready is %b", tri_ready));
       end
     end
@@ -673,6 +753,8 @@ module rast_top_tb;
                               output logic [31:0] rdata, output logic error, output logic aborted,
                               output int waits);
     @(posedge pclk);
+    apb_issue_time    = $realtime;
+    apb_issue_count   = accepted_count;
     apb_request_write = write;
     apb_request_addr  = addr;
     apb_request_wdata = wdata;
@@ -685,7 +767,7 @@ module rast_top_tb;
   endtask
 
   task automatic note_write(input logic [11:0] addr, input logic [31:0] data);
-    case (addr)
+    case ({addr[11:2], 2'b00})
       ADDR_CTRL:   reg_enable   = data[0];
       ADDR_CLIP_X: reg_shadow_x = data & CLIP_MASK;
       ADDR_CLIP_Y: reg_shadow_y = data & CLIP_MASK;
@@ -795,15 +877,24 @@ module rast_top_tb;
     reg_commit_y = CLIP_RESET;
   endtask
 
-  task automatic core_reset_begin();
-    rst_n           = 1'b0;
+  task automatic assert_core_reset();
     core_reset_time = $realtime;
+    rst_n           = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    core_release_time = $realtime;
+    rst_n             = 1'b1;
+  endtask
+
+  task automatic core_reset_begin();
+    assert_core_reset();
     flush_tessellator();
   endtask
 
   // After rst_n alone the APB side sends its configuration again.
   task automatic core_reset_end();
-    rst_n = 1'b1;
+    release_core_reset();
     sync_core_config();
   endtask
 
@@ -834,7 +925,7 @@ module rast_top_tb;
   endtask
 
   task automatic both_reset_begin();
-    rst_n   = 1'b0;
+    assert_core_reset();
     presetn = 1'b0;
     accept_droppable = 1'b1;
     reset_registers();
@@ -873,14 +964,20 @@ module rast_top_tb;
   logic        side_aborted;
   realtime     side_start;
   realtime     side_end;
+  realtime     side_issue;
+  int          side_waits;
+  int          side_count_start;
+  int          side_count_end;
 
   task automatic side_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
-    int waits;
     side_done  = 1'b0;
     side_start = $realtime;
-    apb_transfer(write, addr, wdata, side_data, side_error, side_aborted, waits);
-    side_end  = $realtime;
-    side_done = 1'b1;
+    apb_transfer(write, addr, wdata, side_data, side_error, side_aborted, side_waits);
+    side_issue       = apb_issue_time;
+    side_count_start = apb_issue_count;
+    side_end       = $realtime;
+    side_count_end = accepted_count;
+    side_done      = 1'b1;
   endtask
 
   task automatic side_expect(input logic [31:0] expected, input string name);
@@ -893,6 +990,166 @@ module rast_top_tb;
     wait (side_done == 1'b1);
     if (side_aborted || side_error !== 1'b0)
       fail($sformatf("%s: aborted %b, pslverr %b", name, side_aborted, side_error));
+  endtask
+
+  // =========================================================================
+  // Counter reads around a reset
+  // =========================================================================
+
+  // A read issued before fail_before must end at once with pslverr. Reads
+  // issued before settle may also fail, if error_allowed. Every other read
+  // returns a snapshot taken during the read, with 3 or 4 wait states, and
+  // after presetn with as many more as the slave's own reset takes to end.
+  task automatic check_snapshot_read(input string name, input realtime release_time, input realtime fail_before,
+                                     input realtime settle, input logic error_allowed, input logic after_presetn);
+    wait (side_done == 1'b1);
+    if (side_aborted) begin
+      fail($sformatf("%s: TRI_COUNT read aborted", name));
+    end else if (side_issue < fail_before) begin
+      if (side_error !== 1'b1 || side_data !== 32'h0 || side_waits > 2)
+        fail($sformatf("%s: TRI_COUNT read in core reset ended with pslverr %b, data 0x%08h, %0d wait states",
+                       name, side_error, side_data, side_waits));
+    end else if (side_error === 1'b1) begin
+      if (side_issue >= settle || !error_allowed)
+        fail($sformatf("%s: TRI_COUNT read issued %0.2f ns after the release ended with pslverr", name,
+                       side_issue - release_time));
+      else if (side_data !== 32'h0)
+        fail($sformatf("%s: failed TRI_COUNT read returns 0x%08h", name, side_data));
+    end else if (side_error !== 1'b0) begin
+      fail($sformatf("%s: pslverr is %b", name, side_error));
+    end else begin
+      if (side_data < side_count_start || side_data > side_count_end)
+        fail($sformatf("%s: TRI_COUNT reads %0d, triangles taken during the read %0d to %0d", name, side_data,
+                       side_count_start, side_count_end));
+      if (after_presetn && side_issue < settle) begin
+        if (side_waits > RESET_GRACE + SNAPSHOT_WAITS_MAX)
+          fail($sformatf("%s: TRI_COUNT read took %0d wait states as presetn ended", name, side_waits));
+      end else if (side_waits < SNAPSHOT_WAITS_MIN || side_waits > SNAPSHOT_WAITS_MAX) begin
+        fail($sformatf("%s: TRI_COUNT read took %0d wait states", name, side_waits));
+      end
+    end
+  endtask
+
+  task automatic start_counter_read();
+    fork
+      side_access(1'b0, ADDR_TRI_COUNT, 32'h0);
+    join_none
+    wait (side_done == 1'b0);
+  endtask
+
+  // Reads from well inside rst_n to well after it, while the triangles
+  // presented during the reset are taken and counted. A read issued two
+  // pclk periods before the release reaches its access phase in the reset.
+  task automatic snapshot_around_core_reset(input int group);
+    realtime hold = 3 * reset_min_ns;
+    realtime settle_delay = 4 * clk_period + 4 * PCLK_PERIOD;
+    for (int step = 0; step < 34; step++) begin
+      realtime offset = -20.0 + 1.7 * step;
+      core_reset_begin();
+      push_group(group);
+      if (offset < 0) begin
+        #(hold + offset);
+        start_counter_read();
+        #(-offset);
+        core_reset_end();
+      end else begin
+        #(hold);
+        core_reset_end();
+        #(offset);
+        start_counter_read();
+      end
+      check_snapshot_read($sformatf("read %0.1f ns from the rst_n release", offset), core_release_time,
+                          core_release_time - 2 * PCLK_PERIOD, core_release_time + settle_delay, 1'b1, 1'b0);
+      drain();
+    end
+    wait_core_running();
+    check_counters();
+  endtask
+
+  // Reads from the first pclk cycle after presetn on, alone or with rst_n,
+  // while triangles queued during the reset are taken and counted.
+  task automatic snapshot_after_apb_reset(input int group, input logic with_core);
+    realtime release_time;
+    realtime settle_delay = RESET_GRACE * PCLK_PERIOD + (with_core ? 4 * clk_period : 0.0);
+    for (int edges = 0; edges < 12; edges++) begin
+      align_to_pclk();
+      if (with_core)
+        both_reset_begin();
+      else
+        apb_reset_begin();
+      push_group(group);
+      #(reset_min_ns);
+      release_time = $realtime;
+      if (with_core)
+        release_core_reset();
+      apb_reset_end();
+      sync_core_config();
+      repeat (edges) @(posedge pclk);
+      start_counter_read();
+      check_snapshot_read($sformatf("read %0d pclk edges after %s", edges, with_core ? "both resets" : "presetn"),
+                          release_time, 0.0, release_time + settle_delay, with_core, 1'b1);
+      drain();
+    end
+    wait_core_running();
+    check_counters();
+  endtask
+
+  // rst_n while one paced stamp is at each stage of its way to the port
+  task automatic reset_during_word(input int group);
+    set_blend(BLEND_HOLD, 0);
+    for (int offset = 0; offset <= LATENCY + RESET_EDGES + 3; offset++) begin
+      push_group(group);
+      wait_hold_full();
+      @(negedge clk);
+      pace_request++;
+      repeat (offset) @(negedge clk);
+      #(0.25 * clk_period);
+      core_reset(reset_min_ns);
+    end
+    set_blend(BLEND_FREE, 0);
+    drain();
+    wait_core_running();
+    check_counters();
+    check_credit(CREDITS, 1'b0);
+  endtask
+
+  // =========================================================================
+  // Register cross-check
+  // =========================================================================
+
+  // Each address is written with data that sets the ends of every field and
+  // the bits just outside, after the shadows have been loaded with the
+  // complement. Every register is then read back against the model.
+  task automatic register_cross_check();
+    logic [11:0] targets [] = '{ADDR_CTRL, ADDR_CLIP_X, ADDR_CLIP_Y, ADDR_COMMIT, 12'h005, 12'h00B, 12'h00D,
+                                12'h013, ADDR_ID, ADDR_STATUS, ADDR_TRI_COUNT, ADDR_STAMP_COUNT, ADDR_CREDIT,
+                                12'h018, 12'h02C, 12'hFFC};
+    logic [31:0] patterns [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0FFF_0FFF, 32'hF000_F000, 32'h0001_0001,
+                                 32'h0800_0800, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] data;
+    foreach (targets[t]) begin
+      foreach (patterns[p]) begin
+        apb_write(ADDR_CLIP_X, ~patterns[p]);
+        apb_write(ADDR_CLIP_Y, ~patterns[p]);
+        case ({targets[t][11:2], 2'b00})
+          ADDR_CTRL, ADDR_CLIP_X, ADDR_CLIP_Y, ADDR_COMMIT: apb_write(targets[t], patterns[p]);
+          default: apb_expect_error(1'b1, targets[t], patterns[p]);
+        endcase
+
+        apb_expect(ADDR_ID, ID_VALUE, $sformatf("ID after 0x%08h to 0x%03h", patterns[p], targets[t]));
+        apb_expect(ADDR_CTRL, {31'h0, reg_enable}, $sformatf("CTRL after 0x%08h to 0x%03h", patterns[p],
+                                                             targets[t]));
+        apb_expect(ADDR_CLIP_X, reg_shadow_x, $sformatf("CLIP_X after 0x%08h to 0x%03h", patterns[p],
+                                                        targets[t]));
+        apb_expect(ADDR_CLIP_Y, reg_shadow_y, $sformatf("CLIP_Y after 0x%08h to 0x%03h", patterns[p],
+                                                        targets[t]));
+        apb_expect(ADDR_COMMIT, 32'h0, $sformatf("COMMIT after 0x%08h to 0x%03h", patterns[p], targets[t]));
+        apb_read(ADDR_STATUS, data);
+        if (data[31:1] !== 31'h0)
+          fail($sformatf("STATUS reads 0x%08h after 0x%08h to 0x%03h", data, patterns[p], targets[t]));
+      end
+    end
+    wait_config();
   endtask
 
   // =========================================================================
@@ -1133,6 +1390,8 @@ module rast_top_tb;
     apb_expect_error(1'b1, ADDR_TRI_COUNT, 32'h0);
     check_counters();
 
+    register_cross_check();
+    set_config(3);
     paced_probe(3, 6);
     check_counters();
     check_credit(CREDITS, 1'b0);
@@ -1259,6 +1518,14 @@ module rast_top_tb;
     check_counters();
     check_credit(CREDITS, 1'b0);
 
+    // rst_n with a word at each stage, then counter reads around rst_n
+    reset_during_word(6);
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_config();
+    snapshot_around_core_reset(7);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_config();
+
     paced_probe(5, 6);
     check_counters();
     check_credit(CREDITS, 1'b0);
@@ -1314,6 +1581,9 @@ module rast_top_tb;
       check_counters();
     end
 
+    set_config(4);
+    snapshot_after_apb_reset(4, 1'b0);
+
     set_config(2);
     push_group(2);
     drain();
@@ -1336,7 +1606,7 @@ module rast_top_tb;
       both_reset_begin();
       #(reset_min_ns);
       if (variant == 0) begin
-        rst_n = 1'b1;
+        release_core_reset();
         apb_reset_end();
         sync_core_config();
       end else if (variant == 1) begin
@@ -1357,6 +1627,8 @@ module rast_top_tb;
       check_counters();
       check_credit(CREDITS, 1'b0);
     end
+
+    snapshot_after_apb_reset(3, 1'b1);
 
     set_config(2);
     push_group(2);
@@ -1440,7 +1712,7 @@ module rast_top_tb;
       end else begin
         both_reset_begin();
         #(reset_min_ns);
-        rst_n = 1'b1;
+        release_core_reset();
         apb_reset_end();
         sync_core_config();
       end
@@ -1491,6 +1763,36 @@ module rast_top_tb;
     reader_stopped = 1'b1;
   endtask
 
+  // Small triangles so that setup never waits for a slot. Runs of every gap
+  // from 0 to 9 cycles, bursts and random gaps make the tessellator's pushes
+  // meet setup's pops at every phase of its frame and every occupancy.
+  task automatic run_queue_stress(input int group);
+    int count = group_size(group);
+    int gaps [$];
+
+    for (int gap = 0; gap <= 9; gap++)
+      repeat (12) gaps.push_back(gap);
+    for (int burst = 1; burst <= 9; burst++) begin
+      gaps.push_back(0);
+      gaps.push_back(0);
+      gaps.push_back(burst);
+      gaps.push_back(0);
+      gaps.push_back(9 - burst + 1);
+    end
+    while (gaps.size() < count)
+      gaps.push_back($urandom_range(9, 0));
+
+    set_blend(BLEND_FREE, 0);
+    send_junk = 1'b1;
+    @(negedge clk);
+    send_gaps   = gaps;
+    queue_watch = 1'b1;
+    push_group(group);
+    drain();
+    queue_watch = 1'b0;
+    send_junk   = 1'b0;
+  endtask
+
   // Random gaps, random credit return and counter reads alongside
   task automatic run_random();
     set_config(0);
@@ -1509,6 +1811,9 @@ module rast_top_tb;
     send_gap_max = 0;
     send_junk    = 1'b0;
     wait_config();
+    check_counters();
+
+    run_queue_stress(2);
     check_counters();
 
     paced_probe(1, 6);
@@ -1549,7 +1854,14 @@ module rast_top_tb;
     word_count       = 0;
     last_word_cycle  = 0;
     last_activity    = 0;
-    core_reset_age   = 0;
+    core_entry_edges = 0;
+    core_exit_edges  = 0;
+    core_release_time = 0;
+    last_edge_time   = 0;
+    queue_free_cycle = 0;
+    queue_leave_cycle = 0;
+    queue_watch      = 1'b0;
+    ready_low_run    = 0;
     dropped          = 0;
     window_open      = 1'b0;
     window_words     = 0;
@@ -1572,6 +1884,12 @@ module rast_top_tb;
     side_aborted     = 1'b0;
     side_start       = 0;
     side_end         = 0;
+    side_issue       = 0;
+    side_waits       = 0;
+    side_count_start = 0;
+    side_count_end   = 0;
+    apb_issue_time   = 0;
+    apb_issue_count  = 0;
     core_reset_time  = 0;
     commit_done      = 1'b0;
     reader_stop      = 1'b0;
@@ -1606,7 +1924,7 @@ module rast_top_tb;
 
     // Power-up: both resets at the minimum length from whatever state
     #(reset_min_ns);
-    rst_n   = 1'b1;
+    release_core_reset();
     presetn = 1'b1;
     running = 1'b1;
 
