@@ -444,9 +444,10 @@ mutants:
 
 ci: model-check units rtl-check bench mutants tile-place tile-early top-early eqcheck-tile
 
-# Only the levels' layouts to placement exist so far. The whole run is
-# made here all the same and fails on every check whose files are missing.
-signoff: tile-place top-synth
+# The tile is built to GDS and its views. The top's flow ends at global
+# route so far, so its whole run fails on every check whose files are
+# missing, and the target fails with it.
+signoff: tile-final tile-abstract top-grt
 	signoff run signoff/rast_tile.toml; status_tile=$$?; \
 	signoff run signoff/rast_top.toml; status_top=$$?; \
 	test $$status_tile -eq 0 && test $$status_top -eq 0
