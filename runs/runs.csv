@@ -11,3 +11,6 @@ rast_tile_resize,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,0d8f057 with TILE
 rast_top_first_place,rast_top,placement,-0.2057,-21.295,0.0058,,,8712.5,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
 rast_top_first_place,rast_top,clock tree,-0.2060,-29.283,-0.0385,,,,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
 rast_top_first_place,rast_top,global route,-0.2290,-37.770,-0.0791,1722,,,0df38c8 with the top flow uncommitted and tile views of the 89.64 um tile
+rast_top_first_place,rast_top,placement,-0.1277,-10.081,0.0055,,,8725.6,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
+rast_top_first_place,rast_top,clock tree,-0.1213,-3.834,0.0011,,,,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
+rast_top_first_place,rast_top,global route,-0.3515,-22.004,-0.1951,4930,,,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
