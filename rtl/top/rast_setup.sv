@@ -91,7 +91,7 @@ module rast_setup #(
       end
 
       slots_used  <= slots_used + (SLOT_INDEX+1)'(allocate) - (SLOT_INDEX+1)'(slot_release);
-      slot_filled <= phase[4] & valid2;
+      slot_filled <= phase[5] & valid2;
     end
   end
 
@@ -116,6 +116,8 @@ module rast_setup #(
   // ===========================================================================
 
   logic               clk_cycle0;
+  logic signed [16:0] head_dx [3];
+  logic signed [16:0] head_dy [3];
   logic signed [16:0] edge_dx [3];
   logic signed [16:0] edge_dy [3];
   logic signed [24:0] delta1 [3];
@@ -143,6 +145,11 @@ module rast_setup #(
   logic signed [13:0] clip_right;
   logic signed [13:0] clip_bottom;
 
+  for (genvar j = 0; j < 3; j++) begin : g_head_difference
+    assign head_dx[j] = {1'b0, head_x[(j+1)%3]} - {1'b0, head_x[j]};
+    assign head_dy[j] = {1'b0, head_y[(j+1)%3]} - {1'b0, head_y[j]};
+  end
+
   assign min_x = rast_min3(head_x[0], head_x[1], head_x[2]);
   assign max_x = rast_max3(head_x[0], head_x[1], head_x[2]);
   assign min_y = rast_min3(head_y[0], head_y[1], head_y[2]);
@@ -168,10 +175,8 @@ module rast_setup #(
   // Edge j runs from vertex j to vertex j+1. The second plane difference is
   // taken as V0 - V2 so that every product below is one signed dot product.
   always_ff @(posedge clk_cycle0) begin
-    for (int j = 0; j < 3; j++) begin
-      edge_dx[j] <= {1'b0, head_x[(j+1)%3]} - {1'b0, head_x[j]};
-      edge_dy[j] <= {1'b0, head_y[(j+1)%3]} - {1'b0, head_y[j]};
-    end
+    edge_dx <= head_dx;
+    edge_dy <= head_dy;
     for (int p = 0; p < 3; p++) begin
       delta1[p] <= {head_value[1][p][23], head_value[1][p]} - {head_value[0][p][23], head_value[0][p]};
       delta2[p] <= {head_value[0][p][23], head_value[0][p]} - {head_value[2][p][23], head_value[2][p]};
@@ -278,18 +283,32 @@ module rast_setup #(
     end
   end
 
-  // det = dx_2*dy_0 - dx_0*dy_2
-  always_comb begin
-    if (phase[1]) begin
-      dot_left_a  = edge_dx[2];
-      dot_right_a = 18'(edge_dy[0]);
-      dot_left_b  = edge_dx[0];
-      dot_right_b = 18'(edge_dy[2]);
+  // The operands are registered a cycle ahead of each product, so the
+  // multiplier starts from registers: the determinant's in cycle 0 from the
+  // queue head, edge j's in cycle 4+j. det = dx_2*dy_0 - dx_0*dy_2.
+  logic               clk_edge_operand;
+  logic        [2:0]  operand_edge_phase;
+
+  assign operand_edge_phase = phase[6:4];
+
+  rast_clock_gate u_gate_edge_operand (
+    .clk         (clk),
+    .enable      ((phase[0] | phase[4] | phase[5] | phase[6]) & run),
+    .test_enable (scan_en),
+    .gated_clk   (clk_edge_operand)
+  );
+
+  always_ff @(posedge clk_edge_operand) begin
+    if (phase[0]) begin
+      dot_left_a  <= head_dx[2];
+      dot_right_a <= 18'(head_dy[0]);
+      dot_left_b  <= head_dx[0];
+      dot_right_b <= 18'(head_dy[2]);
     end else begin
-      dot_left_a  = edge_select_dx;
-      dot_right_a = origin_dy;
-      dot_left_b  = edge_select_dy;
-      dot_right_b = origin_dx;
+      dot_left_a  <= operand_edge_phase[2] ? edge_dx[2] : operand_edge_phase[1] ? edge_dx[1] : edge_dx[0];
+      dot_right_a <= origin_dy;
+      dot_left_b  <= operand_edge_phase[2] ? edge_dy[2] : operand_edge_phase[1] ? edge_dy[1] : edge_dy[0];
+      dot_right_b <= origin_dx;
     end
   end
 
@@ -383,10 +402,17 @@ module rast_setup #(
   // ===========================================================================
 
   // Order: k along x, k along y, l along x, l along y, m along x, m along y.
-  // The products are registered in cycles 3-8 and subtracted in the next
-  // cycle, in swapped order when the determinant is negative.
+  // The operands are registered in cycles 2-7, the products in cycles 3-8,
+  // and the products are subtracted in the next cycle, in swapped order when
+  // the determinant is negative.
   logic        [5:0]  product_phase;
   logic        [5:0]  numerator_phase;
+  logic        [5:0]  operand_phase;
+  logic signed [24:0] operand_left_a;
+  logic signed [16:0] operand_right_a;
+  logic signed [24:0] operand_left_b;
+  logic signed [16:0] operand_right_b;
+  logic               clk_plane_operand;
   logic signed [24:0] plane_left_a;
   logic signed [16:0] plane_right_a;
   logic signed [24:0] plane_left_b;
@@ -400,20 +426,36 @@ module rast_setup #(
 
   assign product_phase   = {phase[0], phase[7:3]};
   assign numerator_phase = {phase[1:0], phase[7:4]};
+  assign operand_phase   = {phase[7], phase[6:2]};
 
+  // The operands of product i are registered in the cycle before it
   always_comb begin
-    plane_left_a  = '0;
-    plane_right_a = '0;
-    plane_left_b  = '0;
-    plane_right_b = '0;
+    operand_left_a  = '0;
+    operand_right_a = '0;
+    operand_left_b  = '0;
+    operand_right_b = '0;
     for (int i = 0; i < 6; i++) begin
-      if (product_phase[i]) begin
-        plane_left_a  = (i % 2 == 0) ? delta2[i/2] : delta1[i/2];
-        plane_right_a = (i % 2 == 0) ? edge_dy[0] : edge_dx[2];
-        plane_left_b  = (i % 2 == 0) ? delta1[i/2] : delta2[i/2];
-        plane_right_b = (i % 2 == 0) ? edge_dy[2] : edge_dx[0];
+      if (operand_phase[i]) begin
+        operand_left_a  = (i % 2 == 0) ? delta2[i/2] : delta1[i/2];
+        operand_right_a = (i % 2 == 0) ? edge_dy[0] : edge_dx[2];
+        operand_left_b  = (i % 2 == 0) ? delta1[i/2] : delta2[i/2];
+        operand_right_b = (i % 2 == 0) ? edge_dy[2] : edge_dx[0];
       end
     end
+  end
+
+  rast_clock_gate u_gate_plane_operand (
+    .clk         (clk),
+    .enable      ((|operand_phase) & run),
+    .test_enable (scan_en),
+    .gated_clk   (clk_plane_operand)
+  );
+
+  always_ff @(posedge clk_plane_operand) begin
+    plane_left_a  <= operand_left_a;
+    plane_right_a <= operand_right_a;
+    plane_left_b  <= operand_left_b;
+    plane_right_b <= operand_right_b;
   end
 
   rast_clock_gate u_gate_plane_product (
@@ -448,7 +490,7 @@ module rast_setup #(
   end
 
   // ===========================================================================
-  // Plane gradients (cycles 11-19)
+  // Plane gradients (cycles 11-20)
   // ===========================================================================
 
   logic               clk_run;
@@ -490,7 +532,6 @@ module rast_setup #(
 
   assign reciprocal_low  = {1'b0, reciprocal[15:0]};
   assign reciprocal_high = {1'b0, reciprocal[31:16]};
-  assign product         = 74'(product_low) + (74'(product_high) <<< 16);
   assign gradient_full   = 54'(product >>> (6'd19 + bit_length_late));
 
   rast_clock_gate u_gate_run (
@@ -504,6 +545,7 @@ module rast_setup #(
   always_ff @(posedge clk_run) begin
     product_low       <= 58'(numerator_read * reciprocal_low);
     product_high      <= 58'(numerator_read * reciprocal_high);
+    product           <= 74'(product_low) + (74'(product_high) <<< 16);
     gradient          <= {gradient_full < -54'sd34359738496,
                           gradient_full >= 54'sd34359738240,
                           gradient_full[35:0]};
@@ -586,11 +628,11 @@ module rast_setup #(
   assign keep = triangle_enable & ~determinant_zero & ~box_empty;
 
   // ===========================================================================
-  // Plane origins (cycles 15-20)
+  // Plane origins (cycles 16-21)
   // ===========================================================================
 
   // C = V0*2^12 + Ga*ox + Gb*oy + 2^11 at the box origin, modulo 2^36. The
-  // products are registered in cycles 15, 17 and 19 and summed a cycle later.
+  // products are registered in cycles 16, 18 and 20 and summed a cycle later.
   logic               clk_origin_product;
   logic signed [17:0] origin_ox;
   logic signed [17:0] origin_oy;
@@ -601,14 +643,14 @@ module rast_setup #(
   logic        [23:0] origin_vertex0;
   logic        [35:0] origin_sum;
 
-  assign origin_ox = phase[7] ? hold_origin_dx : late_origin_dx;
-  assign origin_oy = phase[7] ? hold_origin_dy : late_origin_dy;
+  assign origin_ox = late_origin_dx;
+  assign origin_oy = late_origin_dy;
   assign origin_ga = gradient_previous;
   assign origin_gb = gradient[35:0];
 
   rast_clock_gate u_gate_origin_product (
     .clk         (clk),
-    .enable      ((phase[7] | phase[1] | phase[3]) & run),
+    .enable      ((phase[0] | phase[2] | phase[4]) & run),
     .test_enable (scan_en),
     .gated_clk   (clk_origin_product)
   );
@@ -618,7 +660,7 @@ module rast_setup #(
     origin_product_b <= 36'(origin_gb * origin_oy);
   end
 
-  assign origin_vertex0 = phase[0] ? late_vertex0[0] : phase[2] ? late_vertex0[1] : late_vertex0[2];
+  assign origin_vertex0 = phase[1] ? late_vertex0[0] : phase[3] ? late_vertex0[1] : late_vertex0[2];
   assign origin_sum     = {origin_vertex0, 12'h800} + origin_product_a + origin_product_b;
 
   // ===========================================================================
@@ -636,11 +678,11 @@ module rast_setup #(
                         hold_b[2], hold_a[2], hold_b[1], hold_a[1], hold_b[0], hold_a[0],
                         box_fields[40:0]};
 
-  // Cycles 14-15 belong to group 1, cycles 16-20 to group 2
+  // Cycles 14-15 belong to group 1, cycles 16-21 to group 2
   assign fill_slot      = phase[6] ? slot_write : phase[7] ? slot1 : slot2;
   assign fill_group     = (phase[6] | phase[7]) ? valid1 : valid2;
-  assign gradient_phase = {phase[3:0], phase[7:6]};
-  assign origin_phase   = {phase[4], phase[2], phase[0]};
+  assign gradient_phase = {phase[4:0], phase[7]};
+  assign origin_phase   = {phase[5], phase[3], phase[1]};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                 clk_edges;

@@ -157,6 +157,8 @@ module rast_top #(
   // Traversal, issue and credits
   // ==========================================================================
 
+  logic       span_load;
+  logic [1:0] span_slot;
   logic [1:0] issue_slot;
   logic [9:0] issue_rx;
   logic [9:0] issue_ry;
@@ -169,6 +171,8 @@ module rast_top #(
     .slot_data     (slot_data),
     .slot_release  (slot_release),
     .issue_allowed (issue_allowed),
+    .span_load     (span_load),
+    .span_slot     (span_slot),
     .issue         (issue),
     .issue_slot    (issue_slot),
     .issue_rx      (issue_rx),
@@ -197,6 +201,8 @@ module rast_top #(
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .span_load   (span_load),
+    .span_slot   (span_slot),
     .issue       (issue),
     .issue_slot  (issue_slot),
     .issue_rx    (issue_rx),

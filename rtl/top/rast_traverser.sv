@@ -5,7 +5,7 @@
 module rast_traverser #(
   parameter int          SLOTS      = 3,
   parameter int          FIFO_DEPTH = 8,
-  parameter logic [10:0] BREAKS     = 11'b01001001000
+  parameter logic [10:0] BREAKS     = 11'b11001001000
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -16,6 +16,8 @@ module rast_traverser #(
   output logic                 slot_release,
 
   input  logic                 issue_allowed,
+  output logic                 span_load,
+  output logic [1:0]           span_slot,
   output logic                 issue,
   output logic [1:0]           issue_slot,
   output logic [9:0]           issue_rx,
@@ -364,6 +366,8 @@ module rast_traverser #(
     end
   end
 
+  assign span_load  = fifo_pop;
+  assign span_slot  = fifo_head[32:31];
   assign issue_slot = 2'(stamp_slot);
   assign issue_rx   = stamp_rx;
   assign issue_ry   = stamp_ry;

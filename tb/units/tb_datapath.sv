@@ -66,6 +66,8 @@ module tb_datapath;
   logic [SLOTS*594-1:0] slot_data;
   logic                 issue_allowed = 1'b0;
   logic                 issue;
+  logic                 span_load;
+  logic [1:0]           span_slot;
   logic [1:0]           issue_slot;
   logic [9:0]           issue_rx;
   logic [9:0]           issue_ry;
@@ -104,6 +106,8 @@ module tb_datapath;
     .slot_data     (slot_data),
     .slot_release  (slot_release),
     .issue_allowed (issue_allowed),
+    .span_load     (span_load),
+    .span_slot     (span_slot),
     .issue         (issue),
     .issue_slot    (issue_slot),
     .issue_rx      (issue_rx),
@@ -114,6 +118,8 @@ module tb_datapath;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .span_load   (span_load),
+    .span_slot   (span_slot),
     .issue       (issue),
     .issue_slot  (issue_slot),
     .issue_rx    (issue_rx),
