@@ -68,6 +68,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A level whose long paths lose more in layout than the estimate allows
+# aims at a share of the period
+if {[info exists ::env(SYNTH_AIM)]} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 synthesize -stages $out_dir/stages
 
 # ===========================================================================
