@@ -37,8 +37,21 @@ TILE_BUILD   ?= build/tile
 TILE_SYNTH   := $(TILE_BUILD)/syn
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/rast_tile/base
 TILE_PLACED  := $(TILE_BUILD)/placed
-TOP_BUILD    := build/top
+TOP_BUILD    ?= build/top
 TOP_SYNTH    := $(TOP_BUILD)/syn
+
+# A stage reruns when the content of its inputs changes. Each stage depends
+# on a stamp that holds a digest of its inputs and is rewritten only when
+# that digest changes, whatever the files' dates.
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,STAMP,FILES,TEXT)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+endef
 
 TILE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_BUILD) $(LAYOUT_VARS)
@@ -53,7 +66,7 @@ TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*) $(wildcard $
 
 .PHONY: all model-check mutants rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
         tile-final tile-abstract tile-image tile-signoff top-synth top-early eqcheck-tile ci \
-        signoff clean-tile
+        signoff clean-tile handoff
 
 all: tile-place
 
@@ -84,7 +97,10 @@ sim:
 
 tile-synth: $(TILE_SYNTH)/rast_tile.v
 
-$(TILE_SYNTH)/rast_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE_BUILD)/stamps/synth: FORCE
+	$(call stamp,$@,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
+
+$(TILE_SYNTH)/rast_tile.v: $(TILE_BUILD)/stamps/synth
 	$(call synthesize,rast_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_SYNTH),LVT)
 
 # The flow starts from this netlist and the constraints as its synthesis
@@ -94,7 +110,10 @@ TILE_PLACE_FILES := flow/tile/config.mk flow/tile/floorplan.tcl flow/tile/pins.t
                     flow/tile/scan_swap.tcl flow/tile/scan_stitch.tcl flow/scripts/scan.tcl \
                     flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl
 
-$(TILE_PLACED)/rast_tile.def: $(TILE_SYNTH)/rast_tile.v $(TILE_SDC) $(TILE_PLACE_FILES)
+$(TILE_BUILD)/stamps/place: $(TILE_SYNTH)/rast_tile.v FORCE
+	$(call stamp,$@,$(TILE_SYNTH)/rast_tile.v $(TILE_SDC) $(TILE_PLACE_FILES))
+
+$(TILE_PLACED)/rast_tile.def: $(TILE_BUILD)/stamps/place
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects $(TILE_PLACED)
 	mkdir -p $(TILE_RESULTS) $(TILE_PLACED)
 	cp $(TILE_SYNTH)/rast_tile.v $(TILE_RESULTS)/1_2_yosys.v
@@ -163,8 +182,10 @@ define tile_view
 endef
 
 # Clock tree, then repair against the port budgets of the built tree
-$(TILE_CTS)/timing_func.txt: $(TILE_PLACED)/rast_tile.def flow/tile/post_cts.tcl $(TILE_STAGE_FILES) \
-                             flow/scripts/report_timing.tcl
+$(TILE_BUILD)/stamps/cts: FORCE
+	$(call stamp,$@,flow/tile/post_cts.tcl $(TILE_STAGE_FILES) flow/scripts/report_timing.tcl)
+
+$(TILE_CTS)/timing_func.txt: $(TILE_PLACED)/rast_tile.def $(TILE_BUILD)/stamps/cts
 	rm -rf $(TILE_CTS) && mkdir -p $(TILE_CTS)
 	$(TILE_FLOW) do-cts > $(TILE_CTS)/flow.log 2>&1 || { tail -30 $(TILE_CTS)/flow.log; exit 1; }
 	$(call tile_timing,$(TILE_RESULTS)/4_cts.odb,placement,$(TILE_CTS))
@@ -178,7 +199,10 @@ $(TILE_GRT)/timing_func.txt: $(TILE_CTS)/timing_func.txt
 	tail -4 $(TILE_GRT)/congestion.txt
 
 # Detailed route and fill cells
-$(TILE_ROUTED)/drc.txt: $(TILE_GRT)/timing_func.txt flow/tile/post_route.tcl
+$(TILE_BUILD)/stamps/route: FORCE
+	$(call stamp,$@,flow/tile/post_route.tcl)
+
+$(TILE_ROUTED)/drc.txt: $(TILE_GRT)/timing_func.txt $(TILE_BUILD)/stamps/route
 	rm -rf $(TILE_ROUTED) && mkdir -p $(TILE_ROUTED)
 	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TILE_ROUTED)/flow.log 2>&1 \
 	  || { tail -30 $(TILE_ROUTED)/flow.log; exit 1; }
@@ -206,7 +230,10 @@ $(TILE_FINAL)/rast_tile.gds: $(TILE_ROUTED)/drc.txt
 # Abstract LEF and one timing view for each corner of the top. The top's
 # flow reads this folder while it runs, so the views are written beside it
 # and moved in together.
-$(TILE_ABSTRACT)/rast_tile_slow.lib: $(TILE_FINAL)/rast_tile.gds flow/scripts/write_views.tcl $(TILE_SDC)
+$(TILE_BUILD)/stamps/views: FORCE
+	$(call stamp,$@,flow/scripts/write_views.tcl $(TILE_SDC))
+
+$(TILE_ABSTRACT)/rast_tile_slow.lib: $(TILE_FINAL)/rast_tile.gds $(TILE_BUILD)/stamps/views
 	rm -rf $(TILE_ABSTRACT).new && mkdir -p $(TILE_ABSTRACT).new
 	$(call tile_view,typical,$(TYPICAL_LIBS))
 	$(call tile_view,fast,$(FAST_LIBS))
@@ -241,7 +268,15 @@ tile-signoff: tile-final tile-abstract
 
 top-synth: $(TOP_SYNTH)/rast_top.v
 
-$(TOP_SYNTH)/rast_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+# Synthesis aims at 90% of the period, since the setup unit's long products
+# lost up to 180 ps between the estimate and placement
+TOP_SYNTH_AIM ?= 0.9
+$(TOP_SYNTH)/rast_top.v: export SYNTH_AIM = $(TOP_SYNTH_AIM)
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,aim $(TOP_SYNTH_AIM))
+
+$(TOP_SYNTH)/rast_top.v: $(TOP_BUILD)/stamps/synth
 	$(call synthesize,rast_top,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),LVT,rast_tile)
 
 top-early: $(TOP_SYNTH)/rast_top.v
@@ -274,7 +309,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
             TILE_ABSTRACT=$(abspath $(TOP_TILE_VIEWS)) $(LAYOUT_VARS)
 
-TOP_PLACE_FILES := flow/top/config.mk flow/top/floorplan.tcl flow/top/footprint.tcl flow/top/scan_swap.tcl \
+TOP_PLACE_FILES := flow/top/config.mk flow/top/dont_use.tcl flow/top/floorplan.tcl flow/top/footprint.tcl flow/top/scan_swap.tcl \
                    flow/top/pdn.tcl flow/top/bumps.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl \
                    flow/floorplan/rast_floorplan.py flow/scripts/clone_broadcast.tcl flow/scripts/scan.tcl \
                    flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl \
@@ -300,7 +335,10 @@ endef
 # The flow's clock tree step starts from 3_place.odb, so the placement that
 # was repaired for setup takes its place. The bump feed points go to the
 # sign-off configuration.
-$(TOP_PLACED)/rast_top.def: $(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_PLACE_FILES) $(TOP_VIEW_FILES)
+$(TOP_BUILD)/stamps/place: $(TOP_SYNTH)/rast_top.v $(TOP_VIEW_FILES) FORCE
+	$(call stamp,$@,$(TOP_SYNTH)/rast_top.v $(TOP_SDC) $(TOP_PLACE_FILES) $(TOP_VIEW_FILES))
+
+$(TOP_PLACED)/rast_top.def: $(TOP_BUILD)/stamps/place
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_PLACED)
 	mkdir -p $(TOP_RESULTS) $(TOP_PLACED)
 	cp $(TOP_SYNTH)/rast_top.v $(TOP_RESULTS)/1_2_yosys.v
@@ -358,8 +396,11 @@ define top_tile_clock
 	  --window 15 | tee $(3)/tile_clock.txt
 endef
 
-$(TOP_CTS)/summary.txt: $(TOP_PLACED)/rast_top.def $(TOP_STAGE_FILES) flow/scripts/report_timing.tcl \
-                         flow/scripts/report_tile_clock.tcl scripts/check_tile_clock.py
+$(TOP_BUILD)/stamps/cts: FORCE
+	$(call stamp,$@,$(TOP_STAGE_FILES) flow/scripts/report_timing.tcl flow/scripts/report_tile_clock.tcl \
+	  scripts/check_tile_clock.py)
+
+$(TOP_CTS)/summary.txt: $(TOP_PLACED)/rast_top.def $(TOP_BUILD)/stamps/cts
 	rm -rf $(TOP_CTS) && mkdir -p $(TOP_CTS)
 	$(TOP_FLOW) do-cts > $(TOP_CTS)/flow.log 2>&1 || { tail -30 $(TOP_CTS)/flow.log; exit 1; }
 	$(call top_timing,$(TOP_RESULTS)/4_cts.odb,placement,$(TOP_CTS),1)
@@ -421,6 +462,33 @@ top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$def IMAGE_FILE=$(TOP_IMAGE) IMAGE_LEFS="$(TOP_LEFS)" \
 	  openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+
+# ===========================================================================
+# Hand-off views of both levels
+# ===========================================================================
+
+HANDOFF := build/handoff
+
+# $(call top_view,CORNER,LIBS,EXTRA) writes one corner's view of the top in a
+# session of its own, from the constraints with undriven clock ports
+define top_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/rast_top.spef \
+	VIEW_SDC=$(TOP_SDC) TOP_VIEW_SDC=1 SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIB=$(HANDOFF)/rast_top/rast_top_$(1).lib $(3) \
+	  $(call layout_script,flow/scripts/write_views.tcl,$(HANDOFF)/rast_top/$(1).log)
+endef
+
+# GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF and constraints
+handoff: $(TILE_ABSTRACT)/rast_tile_slow.lib $(TOP_FINAL)/rast_top.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
+	cp $(TILE_FINAL)/rast_tile.gds $(TILE_FINAL)/rast_tile.v $(TILE_FINAL)/rast_tile.spef $(TILE_SDC) \
+	  $(TILE_ABSTRACT)/rast_tile.lef $(TILE_ABSTRACT)/rast_tile_slow.lib $(TILE_ABSTRACT)/rast_tile_typical.lib \
+	  $(TILE_ABSTRACT)/rast_tile_fast.lib $(HANDOFF)/rast_tile/
+	cp $(TOP_FINAL)/rast_top.gds $(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef $(TOP_SDC) $(HANDOFF)/rast_top/
+	$(call top_view,typical,$(TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rast_tile_typical.lib)
+	$(call top_view,fast,$(TOP_FAST))
+	$(call top_view,slow,$(TOP_SLOW),VIEW_LEF=$(HANDOFF)/rast_top/rast_top.lef)
+	ls -l $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
 
 # ===========================================================================
 # Equivalence of the placed tile with its RTL

@@ -50,7 +50,13 @@ if {$top_mode eq "func"} {
 # Drivers and loads of every port
 # ===========================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set top_inputs [all_inputs]
+if {[info exists ::env(TOP_VIEW_SDC)]} {
+  # Timing views leave the clock ports undriven. A driver there is counted
+  # into every arc of the view.
+  set top_inputs [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $top_inputs
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -61,7 +61,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_A
 export PRE_FLOORPLAN_TCL    = $(TOP_DIR)/floorplan.tcl
 export TOP_FLOORPLAN_SCRIPT = $(PROJECT_DIR)/flow/floorplan/rast_floorplan.py
 export TOP_CHANNEL          = 10.0
-export TOP_BAND_UTILIZATION = 0.55
+export TOP_BAND_UTILIZATION = 0.45
 export TOP_SCAN_CHAINS      = 304
 export TILE_SCAN_CHAINS     = 16
 
@@ -90,6 +90,7 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/dont_use.tcl
 export CLONE_LOADS           = 4
 export SCAN_MAX_LENGTH       = 250
 
