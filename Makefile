@@ -11,6 +11,8 @@ export FLOW_HOME
 
 include tools/flow.mk
 include tb/units/units.mk
+include tb/netlist/netlist.mk
+include flow/flat_timing.mk
 
 # ===========================================================================
 # Sources
@@ -80,8 +82,8 @@ rtl-check:
 	verilator --lint-only --timing -Wno-fatal --top-module rast_top $(CELL_MODELS) $(TOP_RTL)
 
 bench:
-	signoff run signoff/rast_tile.toml --only lock,design,bench
-	signoff run signoff/rast_top.toml --only lock,design,bench
+	signoff run signoff/rast_tile.toml --only lock,design,bench,coverage
+	signoff run signoff/rast_top.toml --only lock,design,bench,coverage
 
 # Both testbenches in the project's own simulator, every run of each
 sim:
@@ -310,7 +312,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             TILE_ABSTRACT=$(abspath $(TOP_TILE_VIEWS)) $(LAYOUT_VARS)
 
 TOP_PLACE_FILES := flow/top/config.mk flow/top/dont_use.tcl flow/top/floorplan.tcl flow/top/footprint.tcl flow/top/scan_swap.tcl \
-                   flow/top/pdn.tcl flow/top/bumps.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl \
+                   flow/top/pdn.tcl flow/top/bumps.tcl flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl \
                    flow/floorplan/rast_floorplan.py flow/scripts/clone_broadcast.tcl flow/scripts/scan.tcl \
                    flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl \
                    scripts/check_floorplan.py
@@ -383,7 +385,7 @@ TOP_GRT     := $(TOP_BUILD)/grt
 TOP_ROUTED  := $(TOP_BUILD)/routed
 TOP_FINAL   := $(TOP_BUILD)/final
 TOP_IMAGE   := doc/images/rast_top.png
-TOP_STAGE_FILES := flow/top/route.mk flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
+TOP_STAGE_FILES := flow/top/route.mk flow/top/gate_lift.tcl flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
                    flow/top/tile_clock.tcl
 
 # $(call top_tile_clock,ODB,PARASITICS,FOLDER) compares each tile's clock pin
@@ -512,10 +514,15 @@ mutants:
 
 ci: model-check units rtl-check bench mutants tile-place tile-early top-early eqcheck-tile
 
-# The tile is built to GDS and its views. The top's flow ends at global
-# route so far, so its whole run fails on every check whose files are
-# missing, and the target fails with it.
-signoff: tile-final tile-abstract top-grt
-	signoff run signoff/rast_tile.toml; status_tile=$$?; \
-	signoff run signoff/rast_top.toml; status_top=$$?; \
-	test $$status_tile -eq 0 && test $$status_top -eq 0
+# Both levels are built to GDS and their hand-off views, the project's own
+# netlist checks and flat timing run on the final netlists, and then the
+# sign-off command runs whole on each level. Every step runs even after one
+# has failed, and the target fails if any did.
+signoff: tile-final tile-abstract top-final
+	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory netsim || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	signoff run signoff/rast_tile.toml || status=1; \
+	signoff run signoff/rast_top.toml || status=1; \
+	test $$status -eq 0

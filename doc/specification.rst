@@ -200,11 +200,14 @@ Setup works in a fixed frame of 8 cycles. It takes the triangle at the head of
 the queue in frame cycle 0 when the core holds a configuration, and samples the
 enable bit and the clip rectangle in that cycle. The triangle leaves the queue
 in frame cycle 7, so the queue's second entry is free for the next triangle.
-The reciprocal divider produces 4 quotient bits per cycle. The results go into
-one of 3 triangle slots of 594 bits, taken in frame cycle 14 and filled at the
-end of cycle 20. Setup stalls only when no slot is free. A discarded triangle
+The reciprocal divider produces 4 quotient bits per cycle. Both product units
+of setup (the edge dot products and the plane numerators) take their operands
+from registers loaded a cycle ahead, and the gradient products are summed in a
+stage of their own before the shift. The results go into one of 3 triangle
+slots of 594 bits, taken in frame cycle 14 and filled at the end of cycle 21.
+Setup stalls only when no slot is free. A discarded triangle
 takes no slot. With the pipeline idle, the first stamp of a triangle is issued
-about 26 cycles after setup takes it.
+32 cycles after setup takes it (directed case of the datapath unit bench).
 
 Slots are used and freed in order. A slot is freed when its last line has left
 the span dividers and its last stamp has passed the issue pipeline register.
@@ -216,7 +219,8 @@ Each line's span is computed without search. For a row, each edge bounds the
 running coordinate from below or above by a ceiling or floor of a linear
 function of the row index divided by ``64*|a_j|``. A pipelined divider per edge
 computes the bound, saturated to the box, with a 10-step restoring division
-for two lines per cycle into a span FIFO of 8 entries. Empty lines produce no
+in four register stages for two lines per cycle into a span FIFO of 8
+entries. Empty lines produce no
 span, and the span engine moves to the next triangle without a gap cycle. A hull whose first stamps lie far from its
 top vertex, for example beyond a clip edge, costs no search cycles.
 
@@ -224,7 +228,10 @@ Issue
 -----
 
 The issue stage takes one stamp per cycle from the span FIFO and moves to the
-next span and to the next triangle without a bubble. It issues only while a
+next span and to the next triangle without a bubble. When a span is loaded,
+the constants of its slot (gradients, plane and edge start values, box and
+clip masks) are registered in the issue unit, so that the stamp's origin
+products start from registers. It issues only while a
 credit is free. Because the span engine runs at two lines per cycle and a
 line of a walked hull holds at least one stamp except near the ends, one
 stamp per cycle is sustained on every stream of hulls with eight or more

@@ -200,6 +200,29 @@ def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, 
             ],
         }
 
+    # Global placement keeps out of the left groups' channels beyond the
+    # clone regions and out of the channel between the two left groups, so
+    # that the triangle queue lies in the band. Left open, the placer strung
+    # the queue along these channels towards the triangle pins, with no room
+    # for hold buffers. The flow lifts the blockages again after global
+    # placement, so that repair can buffer there.
+    blockages = []
+    for name in ("A", "B"):
+        members = [t for t in tiles if t["group"] == name]
+        lower_left = members[0]["box"]
+        upper_right = members[3]["box"]
+        vx0, vx1 = lower_left[2], upper_right[0]
+        hy0, hy1 = lower_left[3], upper_right[1]
+        blockages += [
+            [core_left, hy0, vx0 - CLONE_ARM, hy1],
+            [vx1 + CLONE_ARM, hy0, upper_right[2], hy1],
+            [vx0, lower_left[1], vx1, hy0 - CLONE_ARM],
+            [vx0, hy1 + CLONE_ARM, vx1, upper_right[3]],
+        ]
+    lower = [t for t in tiles if t["group"] == "A"][3]["box"]
+    upper = [t for t in tiles if t["group"] == "B"][0]["box"]
+    blockages.append([core_left, lower[3], lower[2], upper[1]])
+
     band_box = [2 * pitch_x, core_bottom, 2 * pitch_x + band, core_notch_y]
     strip_box = [2 * pitch_x, core_notch_y, core_notch_x, core_top]
 
@@ -215,6 +238,7 @@ def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, 
         "notch": [notch_x, notch_y, width, height],
         "tiles": tiles,
         "regions": regions,
+        "blockages": blockages,
         "band": band_box,
         "strip": strip_box,
         "logic_area_um2": round(logic_area, 1),
@@ -543,6 +567,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_tcl(fp, pins, out / "rast_top_floorplan.tcl")
     write_outline(fp, out / "rast_top_outline.tcl")
+    (out / "rast_top_blockages.tcl").write_text(
+        "set ::top_channel_blockages {\n"
+        + "".join("  {" + " ".join(str(v) for v in box) + "}\n" for box in fp["blockages"]) + "}\n")
     fp["pins"] = pins
     (out / "rast_top_floorplan.json").write_text(json.dumps(fp, indent=1) + "\n")
 

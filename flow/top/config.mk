@@ -89,6 +89,7 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/dont_use.tcl
 export CLONE_LOADS           = 4

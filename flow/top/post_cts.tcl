@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Late gated branches first, then the budgets again on the changed tree
+source $::env(TOP_FLOW_DIR)/gate_lift.tcl
+gate_lift $::env(GATE_LIFT_LIMIT)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 repair_timing_helper
 detailed_placement
 

@@ -2,6 +2,21 @@
 # post_global_place.tcl  Broadcast clones, top scan chains, port buffers
 # ---------------------------------------------------------------------------
 
+# Channel blockages of global placement
+source $::env(OBJECTS_DIR)/floorplan/rast_top_blockages.tcl
+set channel_boxes $::top_channel_blockages
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $channel_boxes} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+if {$removed != [llength $channel_boxes]} {
+  error "post_global_place: $removed of [llength $channel_boxes] channel blockages found"
+}
+
 puts "post_global_place: worst slack before cloning [format %.1f [worst_slack -max]] ps"
 
 set ::env(CLONE_TABLE) $::env(REPORTS_DIR)/clone_table.csv

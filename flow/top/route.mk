@@ -20,6 +20,7 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
+export GATE_LIFT_LIMIT        = 15
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 
 # Each tile clock pin is then trimmed to lead its copies by the tile's
