@@ -288,7 +288,7 @@ top-early: $(TOP_SYNTH)/rast_top.v
 # Top: layout to placement
 # ===========================================================================
 
-.PHONY: top-place top-cts top-grt top-route top-final top-image clean-top
+.PHONY: top-place top-cts top-grt top-route top-eco top-final top-image clean-top
 
 # The top reads each tile as its abstract: the LEF and one Liberty view a
 # corner. TOP_TILE_VIEWS may name another folder with the same four files,
@@ -426,12 +426,40 @@ $(TOP_ROUTED)/drc.txt: $(TOP_GRT)/summary.txt
 	  || { tail -30 $(TOP_ROUTED)/flow.log; exit 1; }
 	EXPORT_ODB=$(TOP_RESULTS)/5_route.odb EXPORT_DEF=$(TOP_ROUTED)/rast_top.def EXPORT_FIGURES=$(TOP_ROUTED)/figures.txt \
 	  $(call layout_script,flow/scripts/export.tcl,$(TOP_ROUTED)/export.log)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTED)/rast_top.odb
 	echo "router_violations $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)" > $@
 	$(call top_runtime,$(TOP_ROUTED))
 	cat $@
 
+# Setup and hold repair on the extracted routed database, and the touched
+# nets routed again. It always starts from the routed database that the
+# step above saved, and hands its result to the final step as 5_route.odb.
+TOP_ECO        := $(TOP_BUILD)/eco
+TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+$(TOP_BUILD)/stamps/eco: FORCE
+	$(call stamp,$@,flow/top/eco.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS))
+
+$(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
+	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
+	ECO_ODB=$(TOP_ROUTED)/rast_top.odb ECO_OUT=$(TOP_ECO)/rast_top.odb ECO_SDC=$(TOP_SDC) \
+	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
+	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_HOLD_MARGIN=5 \
+	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
+	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb
+	grep '^eco:' $(TOP_ECO)/eco.log > $@
+	echo "router_violations $$(grep -c '^violation type' $(TOP_ECO)/drc.rpt || true)" >> $@
+	cat $@
+
+top-eco: $(TOP_ECO)/summary.txt
+
 # Extraction, final database, DEF, netlist and the GDS merged with the tiles
-$(TOP_FINAL)/rast_top.gds: $(TOP_ROUTED)/drc.txt
+$(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt
 	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
 	$(TOP_FLOW) do-finish do-gds > $(TOP_FINAL)/flow.log 2>&1 || { tail -30 $(TOP_FINAL)/flow.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rast_top.def

@@ -293,15 +293,17 @@ fewer lanes. Rebalancing the lane's stages for timing then added 12% (radix-4
 partial products formed a stage early), which the table includes. The top level came to far more than its planned 20,000 cells,
 because exact span computation, three triangle slots and time-shared setup
 multipliers cost more than the plan allowed. The planned sizes are corrected
-as the following table gives. The figures come from the first synthesis of
-each level with LVT cells at SS.
+as the following table gives. The tile's figure comes from its synthesis
+after rebalancing, and the top's from its synthesis at an aim of 90% of the
+period after the pipeline cuts of the setup, issue and span units, both with
+LVT cells at SS.
 
 ============= ============ ============ =================================
 Level         Planned      Synthesized  Main contents
 ============= ============ ============ =================================
 Tile (one)    24,000       25,365       17 stages, 3,291 flops, 16 clock gates
-Top logic     20,000       about 53,600 setup 23,700, traverser 13,600, issue 9,400
-Block         400,000      about 459,000 16 tiles and the top logic
+Top logic     20,000       49,816       8,447 registers (run ``rast_top_closure``)
+Block         400,000      about 455,700 16 tiles and the top logic
 ============= ============ ============ =================================
 
 Tile floorplan
@@ -403,8 +405,19 @@ the coverage strip. The notch, ``x >= 2p + e`` and ``y >= 2p``, is then
 exactly one third of the rectangle and is left to the blend unit. The die is
 the L polygon itself, so no cell, wire or pin of the block lies in the notch.
 ``flow/floorplan/rast_floorplan.py`` derives every coordinate from the tile
-size and the top's cell area, with the band and strip at 55% utilization, and
-asserts the notch, the channel widths and the pin sides.
+size and the top's cell area, with the band and strip at 45% utilization, and
+asserts the notch, the channel widths and the pin sides. At 55% the band
+left too little room, and the placer moved a span divider into a channel
+between the right tiles. Global placement is kept out of the left groups'
+channels beyond the clone regions and out of the channel between the two
+left groups, so that the triangle queue stays near the band with room for
+hold buffers at its inputs. Those blockages are removed again before
+detailed placement, so that repair can still place buffers there.
+
+With the routed tile of 87.48 um and the top's synthesized netlist (run
+``rast_top_closure``), ``p`` is 97.44 um and ``g`` is 72.29 um, which gives
+an outline of 656.93 x 389.76 um. Its bounding rectangle covers 256,045 um2
+and the L itself 170,697 um2, with the notch from (218.98, 194.88) um.
 
 The tiles form four groups of 2 x 2. The following table gives the lanes of
 each group and the orientation of its tiles, chosen so that the pin corner

@@ -26,6 +26,53 @@ Testbench                Checks
                          credits, APB, resets, clip changes
 ======================== ==================================================================
 
+Netlist checks
+==============
+
+The gate netlists of both levels are checked in the simulator with the
+kit's cell models and no timing (``make netsim``). The following table gives
+each check.
+
+===================== =================================================================
+Check                 What it does
+===================== =================================================================
+``scan-shift-tile``   shifts a random pattern through the 16 chains of the routed tile
+                      and compares every bit with the chains traced from the netlist
+``scan-shift-top``    the same for all 304 chains of the top, the 256 tile chains
+                      through the routed tile netlist in each of the 16 instances
+``reset-x-tile``      every flop starts at X, the reset is held for its minimum, and
+                      ``px_cov`` must be known afterwards, also with unknown inputs
+``reset-x-top``       the same for ``tri_ready``, ``cov_valid``, ``apb_pready`` and
+                      ``apb_pslverr``, and ``cov_data`` whenever ``cov_valid`` is 1
+===================== =================================================================
+
+``tests/test_netlist_checks.py`` shows each check failing on a broken copy
+(a shortened chain, a cut chain, a cut reset). Three of its tests use a small
+netlist built from kit cells and run in CI. The four tests on the layout
+netlists need the routed netlists, which a clean checkout does not have, so
+pytest lists them as skipped there. ``make netsim-negative`` runs them.
+
+The reset check does not find every missing reset. Of 65 register groups
+of the top whose reset was cut one at a time, the run with known data found
+25. Most of the others are overwritten before they are read or are flushed
+while the reset is held. Some handshake registers of ``u_cdc`` were among the
+misses, which was not examined further. A reset of 15 ns (three APB edges)
+leaves ``apb_pready`` and ``apb_pslverr`` unknown, so the specified minimum of
+20 ns has no margin in the APB domain.
+
+Flat timing
+===========
+
+``make flat-timing`` times the top's final netlist with each tile linked to
+the routed tile netlist and annotated with the tile's SPEF, in modes ``func``
+and ``shift`` at SS and FF, one mode and corner per session. It fails on any
+negative slack and on any net without parasitics. In the flat run the
+constraints take their port reference from every register, the tiles'
+included, so port paths read about 25 ps tighter there than at the top level
+alone. ``tests/test_flat_timing.py`` tests the report check, and
+``make flat-timing-negative`` shows the check failing on a tightened clock
+and on a tile SPEF for another netlist.
+
 Mutants
 =======
 

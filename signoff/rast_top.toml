@@ -7,6 +7,9 @@
 include = ["signoff/rast_top.limits.toml", "signoff/rast_top_bumps.toml"]
 design  = "design.json"
 
+# The top is read flat with its 16 tiles, about 520,000 cells
+patience = 3
+
 [files]
 synth = "build/top/syn/rast_top.v"
 def   = "build/top/final/rast_top.def"

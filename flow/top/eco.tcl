@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed top, then reroute
+# ---------------------------------------------------------------------------
+# Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, SLOW_LIBS,
+# FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
+# ECO_HOLD_MARGIN, ECO_FILL_CELLS and TILE_CLOCK_* for the trim.
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+source $::env(SET_RC)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+
+# Extracted parasitics, one read for each corner
+proc eco_extract {file} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
+proc eco_report {stage} {
+  puts [format "eco: %s setup %.1f ps (TNS %.1f) hold %.1f ps (TNS %.1f)" $stage \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+eco_extract $::env(ECO_SPEF)
+eco_report routed
+
+# Pins and places before the repair
+set block [ord::get_db_block]
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [eco_net_pins $net]
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
+    dict set touched $name 1
+  }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired of them lost their wires"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract $::env(ECO_SPEF)
+eco_report rerouted
+
+write_db $::env(ECO_OUT)
