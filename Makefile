@@ -288,7 +288,7 @@ top-early: $(TOP_SYNTH)/rast_top.v
 # Top: layout to placement
 # ===========================================================================
 
-.PHONY: top-place top-cts top-grt top-route top-eco top-final top-image clean-top
+.PHONY: top-place top-cts top-grt top-route top-eco top-final top-tile-clock top-image clean-top
 
 # The top reads each tile as its abstract: the LEF and one Liberty view a
 # corner. TOP_TILE_VIEWS may name another folder with the same four files,
@@ -441,7 +441,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS))
+	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS))
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
@@ -449,7 +449,7 @@ $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_HOLD_MARGIN=5 \
-	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
+	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 TOP_FLOW_DIR=flow/top \
 	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb
 	grep '^eco:' $(TOP_ECO)/eco.log > $@
@@ -473,9 +473,13 @@ $(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt
 	EXPORT_ODB=$(TOP_RESULTS)/6_final.odb EXPORT_FIGURES=$(TOP_FINAL)/figures.txt \
 	  $(call layout_script,flow/scripts/export.tcl,$(TOP_FINAL)/export.log)
 	$(call top_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL),1)
-	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL))
 	cat $(TOP_FINAL)/figures.txt
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Tile clock pins against their copies on the final parasitics, a check of
+# its own, so that a miss leaves the GDS for the sign-off run
+top-tile-clock: $(TOP_FINAL)/rast_top.gds
+	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL))
 
 top-cts: $(TOP_CTS)/summary.txt
 
@@ -548,6 +552,7 @@ ci: model-check units rtl-check bench mutants tile-place tile-early top-early eq
 # has failed, and the target fails if any did.
 signoff: tile-final tile-abstract top-final
 	status=0; \
+	$(MAKE) --no-print-directory top-tile-clock || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

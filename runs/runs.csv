@@ -14,3 +14,11 @@ rast_top_first_place,rast_top,global route,-0.2290,-37.770,-0.0791,1722,,,0df38c
 rast_top_first_place,rast_top,placement,-0.1277,-10.081,0.0055,,,8725.6,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
 rast_top_first_place,rast_top,clock tree,-0.1213,-3.834,0.0011,,,,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
 rast_top_first_place,rast_top,global route,-0.3515,-22.004,-0.1951,4930,,,a708eba with an uncommitted rast_setup operand-register trial (withdrawn) and tile views of the 87.48 um tile
+rast_top_base,rast_top,placement,-0.1775,-14.390,0.0055,,,131234.6,df1cb1e
+rast_top_cut,rast_top,placement,-0.4387,-15.432,0.0031,,,131899.8,9ca5641 with synthesis aim and repair dont_use uncommitted
+rast_top_band,rast_top,placement,0.0476,0,0.0028,,,132080.0,7c771fb
+rast_top_closure,rast_top,placement,0.0323,0,0.0117,,,132106.6,77a50e8
+rast_top_closure,rast_top,clock tree,-0.0349,-0.058,-0.0057,,,,77a50e8
+rast_top_closure,rast_top,global route,-0.0161,-0.143,-0.0551,984,,,77a50e8
+rast_top_closure,rast_top,detailed route,-0.0291,-0.111,-0.0815,,300,,add1213 (extracted in the ECO stage before repair)
+rast_top_closure,rast_top,final,0.0001,0,0.0058,,300,133805.5,add1213 with the ECO tile clock rounds uncommitted

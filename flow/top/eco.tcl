@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 # Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, SLOW_LIBS,
 # FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
-# ECO_HOLD_MARGIN, ECO_FILL_CELLS and TILE_CLOCK_* for the trim.
+# ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW
+# and TOP_FLOW_DIR for the tile clock trim.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -38,64 +39,109 @@ proc eco_report {stage} {
 eco_extract $::env(ECO_SPEF)
 eco_report routed
 
-# Pins and places before the repair
+# Tile clock pins on extracted parasitics. Routed clock wires moved the
+# tiles of two groups 20 to 30 ps late against their copies, against the
+# global-route estimate that the last trim used. A late pin goes one level
+# up the tree before the repair, so that the repair sees the new clocks.
+source $::env(TOP_FLOW_DIR)/tile_clock.tcl
+set file [open [tile_clock_view]]
+set lines [split [read $file] \n]
+close $file
+set tables [list [tile_clock_table $lines min_clock_tree_path] [tile_clock_table $lines max_clock_tree_path]]
+set aim [expr {$::env(TILE_CLOCK_WINDOW) / 3.0}]
 set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tiles $inst
+  }
+}
 proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [eco_net_pins $net]
-}
-set places_before {}
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
 
-# Repair
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
+# Each round moves the late tile pins up, repairs setup and hold, routes the
+# touched nets again and extracts. Rounds end once no tile is late.
+for {set round 1} {$round <= 3} {incr round} {
+  set late {}
+  foreach tile $tiles {
+    set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
+    if {$offset < -$aim} {
+      lappend late $tile $offset
+    }
+  }
+  if {$round > 1 && ![llength $late]} {
+    break
+  }
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
+  set places_before {}
+  foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  foreach {tile offset} $late {
+    set net [[$tile findITerm clk] getNet]
+    set driver [tile_clock_driver $net]
+    if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+      tile_clock_move $tile [[$driver findITerm A] getNet]
+      puts [format "eco: round %d, %s clock pin one level up from offset %+.1f ps" $round [$tile getName] $offset]
+    }
+  }
+
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
-    dict set touched $name 1
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
+      dict set touched $name 1
+    }
   }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
+  puts "eco: round $round, [dict size $touched] nets touched, $rewired of them lost their wires"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  eco_extract $::env(ECO_SPEF)
+  eco_report "round $round"
 }
-puts "eco: [dict size $touched] nets touched, $rewired of them lost their wires"
-global_route -end_incremental
 
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement -verbose
-
-eco_extract $::env(ECO_SPEF)
+foreach tile $tiles {
+  puts [format "eco: %s offset %+.1f ps" [$tile getName] [tile_clock_offset $tile [tile_clock_copies $tile] $tables]]
+}
 eco_report rerouted
 
 write_db $::env(ECO_OUT)
