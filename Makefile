@@ -288,7 +288,7 @@ top-early: $(TOP_SYNTH)/rast_top.v
 # Top: layout to placement
 # ===========================================================================
 
-.PHONY: top-place top-cts top-grt top-route top-eco top-final top-tile-clock top-image clean-top
+.PHONY: top-place top-cts top-grt top-route top-eco top-final top-tile-clock top-clones top-image clean-top
 
 # The top reads each tile as its abstract: the LEF and one Liberty view a
 # corner. TOP_TILE_VIEWS may name another folder with the same four files,
@@ -481,6 +481,10 @@ $(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt
 top-tile-clock: $(TOP_FINAL)/rast_top.gds
 	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL))
 
+# Every broadcast copy of the final netlist against its register
+top-clones: $(TOP_FINAL)/rast_top.gds
+	python3 scripts/check_clones.py $(TOP_FINAL)/rast_top.v | tee $(TOP_FINAL)/clones.txt
+
 top-cts: $(TOP_CTS)/summary.txt
 
 top-grt: $(TOP_GRT)/summary.txt
@@ -553,6 +557,7 @@ ci: model-check units rtl-check bench mutants tile-place tile-early top-early eq
 signoff: tile-final tile-abstract top-final
 	status=0; \
 	$(MAKE) --no-print-directory top-tile-clock || status=1; \
+	$(MAKE) --no-print-directory top-clones || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

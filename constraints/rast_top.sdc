@@ -100,13 +100,28 @@ set_output_delay {*}$apb_outside -min 0.0    $apb_outputs
 # Scan ports
 # ===========================================================================
 
-# Every chain is shifted from the tester on the clk edge. The top's own pclk
-# chains then start and end on a crossing, which the bound below covers.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -max [expr {0.20 * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.20 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# Each chain is shifted on the edge of its own clock. The last chain holds
+# the APB clock's flops, which the scan stitching asserts.
+set apb_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_inputs  [get_ports [concat scan_en $core_scan_in]]
+set scan_outputs [get_ports $core_scan_out]
+set_input_delay  {*}$core_outside -max [expr {0.20 * $core_period}] $scan_inputs
+set_input_delay  {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.20 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+set apb_scan_in  [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay  {*}$apb_outside -max [expr {0.20 * $core_period}] $apb_scan_in
+set_input_delay  {*}$apb_outside -min 0.0 $apb_scan_in
+set_output_delay {*}$apb_outside -max [expr {0.20 * $core_period}] $apb_scan_out
+set_output_delay {*}$apb_outside -min 0.0 $apb_scan_out
 
 # ===========================================================================
 # Crossings between clk and pclk

@@ -245,5 +245,9 @@ Scan
 
 ``scan_en`` selects the shift mode. The block has 304 scan chains: chains
 16i to 16i+15 run through tile ``u_tile_i``, and chains 256 to 303 through the
-top level. Each chain holds at most 250 flops of one clock. ``scan_out`` is 0
-in functional operation.
+top level. Each chain holds at most 250 flops of one clock. Chain 303 holds
+the flops of ``pclk`` and is shifted on the ``pclk`` edge; every other chain is
+shifted on the ``clk`` edge. In shift mode both clocks run at 10 ns.
+The chains are stitched in layout, so ``scan_out`` is tied to 0 in the RTL
+and carries each chain's last flop in the netlist, also in functional
+operation, where it must be ignored.

@@ -479,4 +479,28 @@ copy is placed in its group's clone region. Each group gets its own clock
 gate for the broadcast data. The flow writes a table of every copy and its
 loads. Broadcast bits that synthesis finds constant are tied at the tile pins
 and have no copy. The copies are scan flops on ordinary chains, so the top
-has 48 chains of its own, sized for the copies.
+has 48 chains of its own, sized for the copies. No chain starts or ends on a
+copy where it holds another flop, because a copy behind its group's clock
+gate lies too far from the mean clock arrival for a register on a port path.
+The last chain (303) holds the flops of ``pclk``, which the stitching
+asserts, and the constraints time its ports on ``pclk``.
+
+Top clock tree
+--------------
+
+The tree builder hangs each clock gate on a leaf, so a gated branch comes 30
+to 60 ps after the ungated registers at FF. After the tree, every gate whose
+registers lie more than 15 ps from the mean arrival, or miss hold, is moved
+up the tree one level at a time while that improves and setup holds. The
+broadcast gates are left to the tile clock trim, which sets each tile's clock
+pin against the copies of its group, after the tree, after global route and
+on extracted parasitics in the ECO stage.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9ca5641, the pipeline cuts of the setup, issue
+and span units. The outline of the routed top (section on the top
+floorplan) rests on it. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the reason is written in the commit
+that makes the change.

@@ -88,12 +88,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ===========================================================================
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in shift mode every flop loads its scan input, so no reset acts"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
@@ -113,3 +107,25 @@ reason = "requests and acknowledges of the two four-phase handshakes"
 scheme = "qualified"
 from   = ["u_cdc.config_hold_q", "u_cdc.snapshot_hold_q"]
 reason = "held while the request is up and loaded on the synchronized request"
+
+# ===========================================================================
+# Inputs that the specification leaves unread
+# ===========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the interface specification ignores address bits 1:0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register has a field in these bits; CLIP_X and CLIP_Y hold 12-bit fields at bits 11:0 and 27:16"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tri_data[321]", "tri_data[322]", "tri_data[323]", "tri_data[324]", "tri_data[325]",
+          "tri_data[326]", "tri_data[327]", "tri_data[328]", "tri_data[329]", "tri_data[330]",
+          "tri_data[331]", "tri_data[332]", "tri_data[333]", "tri_data[334]", "tri_data[335]"]
+reason = "reserved attribute bits of a triangle, which must be zero and are ignored"

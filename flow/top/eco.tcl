@@ -95,6 +95,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
+  # Slew first: the long nets from the scan ports to the tiles' scan inputs
+  # came out of routing over the limit
+  if {$round == 1} {
+    repair_design -verbose
+  }
   repair_timing -setup -setup_margin 0 -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement

@@ -129,6 +129,49 @@ foreach clock [lrange $clocks 1 end] {
 }
 dict set chains_of [lindex $clocks 0] $left
 
+# The constraints time the last chain's ports on pclk, so the APB clock's
+# flops must fill exactly that one chain
+if {$clocks ne {clk pclk} || [dict get $chains_of pclk] != 1} {
+  error "scan: the chains give [join [lmap c $clocks {format {%s %d} $c [dict get $chains_of $c]}] {, }], not clk and one chain of pclk"
+}
+
+# A flop that may stand at either end of a chain: no broadcast copy and no
+# synchronizer stage
+proc scan_end_free {inst second_of} {
+  set name [$inst getName]
+  if {[string match u_broadcast.* $name] || [dict exists $second_of $name]} {
+    return 0
+  }
+  foreach second [dict values $second_of] {
+    if {[$second getName] eq $name} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The chain with its first and last flops swapped for free ones from inside
+proc scan_ends {members second_of} {
+  set count [llength $members]
+  if {$count < 3} {
+    return $members
+  }
+  foreach end [list 0 [expr {$count - 1}]] {
+    if {[scan_end_free [lindex $members $end] $second_of]} {
+      continue
+    }
+    for {set i 1} {$i < $count - 1} {incr i} {
+      if {[scan_end_free [lindex $members $i] $second_of]} {
+        set swap [lindex $members $i]
+        lset members $i [lindex $members $end]
+        lset members $end $swap
+        break
+      }
+    }
+  }
+  return $members
+}
+
 foreach clock $clocks {
   set flops [dict get $flops_of $clock]
   set chains [dict get $chains_of $clock]
@@ -169,6 +212,11 @@ foreach clock $clocks {
     if {[llength $members] > $::env(SCAN_MAX_LENGTH)} {
       error "scan: chain [expr {$first + $chain}] holds [llength $members] flops"
     }
+
+    # The broadcast copies sit behind their groups' gates, up to 95 ps from
+    # the mean arrival, which is too far for a register on a port path. A
+    # chain starts and ends on another flop of its own where it has one.
+    set members [scan_ends $members $second_of]
 
     set index [expr {$first + $chain}]
     set net [port_net $block "scan_in\[$index\]"]

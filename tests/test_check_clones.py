@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# test_check_clones.py  Broadcast copy check on small netlists
+# ---------------------------------------------------------------------------
+
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "check_clones.py"
+
+GOOD = """module top (clk, d, e, q);
+  input clk;
+  input d;
+  input e;
+  output q;
+  ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(e), .SE(n0), .GCLK(g0));
+  ICGx1_ASAP7_75t_L gate_clone_B (.CLK(clk), .ENA(e), .SE(n0), .GCLK(g1));
+  BUFx2_ASAP7_75t_L buf1 (.A(g1), .Y(g2));
+  BUFx2_ASAP7_75t_L buf2 (.A(d), .Y(d1));
+  SDFHx1_ASAP7_75t_L \\r[0]  (.CLK(g0), .QN(q0), .D(d), .SE(n0), .SI(n0));
+  SDFHx1_ASAP7_75t_L \\r[0]_clone_B  (.CLK(g2), .QN(q1), .D(d1), .SE(n0), .SI(n0));
+  TIELOx1_ASAP7_75t_L t0 (.L(z0));
+  TIELOx1_ASAP7_75t_L t1 (.L(z1));
+  SDFHx1_ASAP7_75t_L \\r[1]  (.CLK(g0), .QN(q2), .D(z0), .SE(n0), .SI(n0));
+  SDFHx1_ASAP7_75t_L \\r[1]_clone_B  (.CLK(g2), .QN(q3), .D(z1), .SE(n0), .SI(n0));
+endmodule
+"""
+
+
+def run(tmp_path, text):
+    netlist = tmp_path / "top.v"
+    netlist.write_text(text)
+    return subprocess.run([sys.executable, str(SCRIPT), str(netlist)], capture_output=True, text=True)
+
+
+def test_copies_pass(tmp_path):
+    result = run(tmp_path, GOOD)
+    assert result.returncode == 0, result.stdout
+    assert "3 copies of 3 registers, 0 faults" in result.stdout
+
+
+def test_rewired_copy_fails(tmp_path):
+    result = run(tmp_path, GOOD.replace(".D(d1)", ".D(e)"))
+    assert result.returncode == 1
+    assert "D is e" in result.stdout
+
+
+def test_tie_of_other_value_fails(tmp_path):
+    result = run(tmp_path, GOOD.replace("TIELOx1_ASAP7_75t_L t1 (.L(z1))", "TIEHIx1_ASAP7_75t_L t1 (.H(z1))"))
+    assert result.returncode == 1
+
+
+def test_copy_on_other_clock_fails(tmp_path):
+    result = run(tmp_path, GOOD.replace(".CLK(g2), .QN(q1)", ".CLK(clk), .QN(q1)"))
+    assert result.returncode == 1
+    assert "clocked behind" in result.stdout
+
+
+def test_no_copy_fails(tmp_path):
+    result = run(tmp_path, GOOD.replace("_clone_B", "_copy"))
+    assert result.returncode == 1
+
+
+def test_gate_copy_on_other_enable_fails(tmp_path):
+    result = run(tmp_path, GOOD.replace(".ENA(e), .SE(n0), .GCLK(g1)", ".ENA(d), .SE(n0), .GCLK(g1)"))
+    assert result.returncode == 1
+    assert "ENA is d" in result.stdout
