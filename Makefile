@@ -441,14 +441,14 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS))
+	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) setup 10 hold 5)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
 	ECO_ODB=$(TOP_ROUTED)/rast_top.odb ECO_OUT=$(TOP_ECO)/rast_top.odb ECO_SDC=$(TOP_SDC) \
 	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_HOLD_MARGIN=5 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
 	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 TOP_FLOW_DIR=flow/top \
 	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb

@@ -12,8 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set step  [expr {$::env(TOP_BUMP_PITCH) / 2.0}]
 set half  [expr {$::env(TOP_BUMP_SIZE) / 2.0}]
 
-# M9 strap centres of each net, in microns
+# M9 strap centres of each net, and the spans of each strap, in microns
 set straps {}
+set spans {}
 foreach name {VDD VSS} {
   set centres {}
   foreach swire [[$block findNet $name] getSWires] {
@@ -21,10 +22,26 @@ foreach name {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set centre [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      lappend centres $centre
+      dict lappend spans $centre [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
   dict set straps $name [lsort -real -unique $centres]
+}
+
+# The straps end at the core, inside the pads of the outer rows, so a point
+# beyond a strap's end moves onto it
+proc bumps_on_strap {spans strap y} {
+  set best ""
+  foreach span [dict get $spans $strap] {
+    lassign $span low high
+    set clamped [expr {min(max($y, $low + 0.1), $high - 0.1)}]
+    if {$best eq "" || abs($clamped - $y) < abs($best - $y)} {
+      set best $clamped
+    }
+  }
+  return $best
 }
 if {![llength [dict get $straps VDD]] || ![llength [dict get $straps VSS]]} {
   error "bumps: no M9 straps on VDD or VSS"
@@ -85,7 +102,10 @@ for {set row 0} {$row_y + $row * $step + $half <= $die_top} {incr row} {
         continue
       }
       foreach offset [list [expr {-0.75 * $half}] 0.0 [expr {0.75 * $half}]] {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+        set point_y [bumps_on_strap $spans $strap [expr {$y + $offset}]]
+        if {abs($point_y - $y) <= $half} {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $point_y]
+        }
       }
     }
   }

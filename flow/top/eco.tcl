@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, SLOW_LIBS,
 # FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
-# ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW
 # and TOP_FLOW_DIR for the tile clock trim.
 
 define_corners slow fast
@@ -61,16 +61,20 @@ proc eco_net_pins {net} {
 }
 
 # Each round moves the late tile pins up, repairs setup and hold, routes the
-# touched nets again and extracts. Rounds end once no tile is late.
-for {set round 1} {$round <= 3} {incr round} {
+# touched nets again and extracts. Pins move in the first three rounds only,
+# so that a last round can win back what their moves cost. Rounds end once
+# no tile is late and timing is met.
+for {set round 1} {$round <= 4} {incr round} {
   set late {}
-  foreach tile $tiles {
-    set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
-    if {$offset < -$aim} {
-      lappend late $tile $offset
+  if {$round <= 3} {
+    foreach tile $tiles {
+      set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
+      if {$offset < -$aim} {
+        lappend late $tile $offset
+      }
     }
   }
-  if {$round > 1 && ![llength $late]} {
+  if {$round > 1 && ![llength $late] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     break
   }
 
@@ -95,12 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
-  # Slew first: the long nets from the scan ports to the tiles' scan inputs
-  # came out of routing over the limit
-  if {$round == 1} {
-    repair_design -verbose
-  }
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

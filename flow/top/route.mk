@@ -35,6 +35,12 @@ export TILE_CLOCK_DELAY_CELLS  = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7
 
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 
+# Repair after global route is left to the ECO stage on extracted
+# parasitics. Where the rows had room, the router's repair_design buffered
+# against crosstalk between the tiles, which no limit asks for: 95,346
+# buffers, and global route then overflowed on 42% of the die.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ===========================================================================
 # Repair
 # ===========================================================================
