@@ -77,7 +77,8 @@ RC-5 come from the second review.
      - One IR source point per bump reads twice the real drop.
      - serious
      - Every M9 strap under each 16 um pad is a source point.
-     - Top sign-off IR run
+     - Top sign-off IR run (run ``rast_top_rebuild``: 2.01% VDD and 2.42% VSS
+       against 1.5%, open)
    * - DR-10
      - A 62 um tile cannot hold the lane at 58%.
      - serious
@@ -89,7 +90,9 @@ RC-5 come from the second review.
      - serious
      - The top's tree drives each tile clock pin early by its insertion delay,
        and the tile constrains the broadcast inputs with a minimum input delay.
-     - Flat timing across the hierarchy at SS and FF in both modes
+     - ``make top-tile-clock`` at every stage (+1.0 to +14.1 ps in run
+       ``rast_top_rebuild``) and ``make flat-timing`` at SS and FF in both
+       modes (hold met at every corner, worst 3.4 ps inside a tile at FF)
    * - DR-12
      - Issued empty stamps would count toward the throughput figure.
      - minor
@@ -105,7 +108,8 @@ RC-5 come from the second review.
      - Cloning adds about 1,350 flops to the top's chains.
      - minor
      - The top's chain count allows for three more copies of every cloned bit.
-     - Chain length check, scan shift simulation
+     - Chain length check, ``make netsim`` (all 304 chains shifted on the
+       netlists)
    * - DR-15
      - A stamp origin value can leave the 24-bit range.
      - minor

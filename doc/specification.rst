@@ -468,6 +468,12 @@ analysis is fed only at the points where the top's via stacks land on its M5
 straps, so the drop along those straps between stacks counts in the tile's
 share.
 
+On the sustained workload of the top testbench the block draws 158.7 mW at
+1.0 GHz (sign-off power check, run ``rast_top_rebuild``), which is 0.93 W/mm2
+over the L of 0.171 mm2. At that power the top's static drop reads 2.01% on
+VDD and 2.42% on VSS, over its 1.5% share, so the grid of the top is not yet
+sufficient (see ``signoff/pending``).
+
 Broadcast cloning
 -----------------
 

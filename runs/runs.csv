@@ -21,4 +21,9 @@ rast_top_closure,rast_top,placement,0.0323,0,0.0117,,,132106.6,77a50e8
 rast_top_closure,rast_top,clock tree,-0.0349,-0.058,-0.0057,,,,77a50e8
 rast_top_closure,rast_top,global route,-0.0161,-0.143,-0.0551,984,,,77a50e8
 rast_top_closure,rast_top,detailed route,-0.0291,-0.111,-0.0815,,300,,add1213 (extracted in the ECO stage before repair)
-rast_top_closure,rast_top,final,0.0001,0,0.0058,,300,133805.5,add1213 with the ECO tile clock rounds uncommitted
+rast_top_closure,rast_top,final,0.0001,0,0.0058,,300,133805.5,8e857de
+rast_top_rebuild,rast_top,placement,0.0090,0,0.0115,,,132125.4,f64bd33
+rast_top_rebuild,rast_top,clock tree,-0.0660,-0.153,-0.0114,,,,f64bd33
+rast_top_rebuild,rast_top,global route,-0.0672,-2.539,-0.0398,923,,,b0d814d (no repair after global route)
+rast_top_rebuild,rast_top,detailed route,-0.0111,-0.103,-0.0479,,300,,b0d814d (extracted in the ECO stage before repair)
+rast_top_rebuild,rast_top,final,-0.0069,-0.033,-0.0029,,300,132853.6,b0d814d
