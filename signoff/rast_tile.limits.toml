@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7653                     # 87.48 x 87.48 um, the square that gives 58% utilization on the routed tile

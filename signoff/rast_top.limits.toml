@@ -75,3 +75,8 @@ max = 24                       # stamp issue to coverage output
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0                        # the same latency for every stamp
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 256050                   # bounding rectangle of the L, 656.93 x 389.76 um, from the tile pitch and the logic band
