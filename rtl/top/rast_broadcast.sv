@@ -40,12 +40,29 @@ module rast_broadcast (
     .gated_clk   (data_clk)
   );
 
+  // The low four bits of each edge step are zero from the issue unit. They
+  // get no register and are tied at the tile pins, since a flop that holds a
+  // constant only adds a scan cell and a broadcast copy.
+  function automatic logic [504:0] tied_bits();
+    logic [504:0] mask;
+    mask = '0;
+    for (int j = 0; j < 3; j++) begin
+      mask[240 + 80*j + 36 +: 4] = 4'hF;
+      mask[240 + 80*j + 58 +: 4] = 4'hF;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [504:0] TIED = tied_bits();
+
   always_ff @(posedge data_clk) begin
-    data_q <= issue_data;
+    for (int i = 0; i < 505; i++)
+      if (!TIED[i])
+        data_q[i] <= issue_data[i];
   end
 
   assign bc_valid   = valid_q;
-  assign bc_data    = data_q;
+  assign bc_data    = data_q & ~TIED;
   assign tile_rst_n = tile_rst_n_q;
 
 endmodule
