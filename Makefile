@@ -55,6 +55,14 @@ define stamp
 	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
+# $(call extract_spef,DEF,LEFS,SPEF) extracts a routed DEF in OpenROAD, the
+# extraction that sign-off uses, one SPEF for every corner
+define extract_spef
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -no_init -threads $(THREADS) -exit flow/scripts/extract_spef.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
 TILE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_BUILD) $(LAYOUT_VARS)
 
@@ -162,6 +170,8 @@ TILE_FINAL    := $(TILE_BUILD)/final
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_REPORTS  := $(TILE_BUILD)/reports/asap7/rast_tile/base
 TILE_STAGE_FILES := flow/tile/route.mk flow/tile/parasitics.tcl
+TILE_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_IMAGE    := doc/images/rast_tile.png
 
 # $(call tile_timing,ODB,PARASITICS,FOLDER) times the tree of a saved step in both modes
@@ -212,12 +222,15 @@ $(TILE_ROUTED)/drc.txt: $(TILE_GRT)/timing_func.txt $(TILE_BUILD)/stamps/route
 	cat $@
 
 # Extraction, final database, DEF, netlist and the flow's GDS merge
-$(TILE_FINAL)/rast_tile.gds: $(TILE_ROUTED)/drc.txt
+$(TILE_BUILD)/stamps/final: FORCE
+	$(call stamp,$@,flow/scripts/extract_spef.tcl)
+
+$(TILE_FINAL)/rast_tile.gds: $(TILE_ROUTED)/drc.txt $(TILE_BUILD)/stamps/final
 	rm -rf $(TILE_FINAL) && mkdir -p $(TILE_FINAL)
 	$(TILE_FLOW) do-finish do-gds > $(TILE_FINAL)/flow.log 2>&1 || { tail -30 $(TILE_FINAL)/flow.log; exit 1; }
 	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/rast_tile.def
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/rast_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/rast_tile.spef
+	$(call extract_spef,$(TILE_FINAL)/rast_tile.def,$(TILE_LEFS),$(TILE_FINAL)/rast_tile.spef)
 	CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
 	  $(call layout_script,flow/scripts/check_layout.tcl,$(TILE_FINAL)/check_layout.log)
 	CHECK_ODB=$(TILE_RESULTS)/6_final.odb SCAN_CHAINS=16 SCAN_FIRST=0 SCAN_MAX_LENGTH=250 \
@@ -441,14 +454,14 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) setup 10 hold 5)
+	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) setup 10 hold 8)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
 	ECO_ODB=$(TOP_ROUTED)/rast_top.odb ECO_OUT=$(TOP_ECO)/rast_top.odb ECO_SDC=$(TOP_SDC) \
-	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
+	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt ECO_LEFS="$(TOP_LEFS)" SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
 	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 TOP_FLOW_DIR=flow/top \
 	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb
@@ -459,12 +472,15 @@ $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 top-eco: $(TOP_ECO)/summary.txt
 
 # Extraction, final database, DEF, netlist and the GDS merged with the tiles
-$(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt
+$(TOP_BUILD)/stamps/final: FORCE
+	$(call stamp,$@,flow/scripts/extract_spef.tcl)
+
+$(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt $(TOP_BUILD)/stamps/final
 	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
 	$(TOP_FLOW) do-finish do-gds > $(TOP_FINAL)/flow.log 2>&1 || { tail -30 $(TOP_FINAL)/flow.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rast_top.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rast_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/rast_top.spef
+	$(call extract_spef,$(TOP_FINAL)/rast_top.def,$(TOP_LEFS),$(TOP_FINAL)/rast_top.spef)
 	CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
 	  $(call layout_script,flow/scripts/check_layout.tcl,$(TOP_FINAL)/check_layout.log)
 	CHECK_ODB=$(TOP_RESULTS)/6_final.odb SCAN_CHAINS=$(TOP_CHAINS) SCAN_FIRST=$(TOP_CHAIN_0) SCAN_MAX_LENGTH=250 \
@@ -526,6 +542,7 @@ handoff: $(TILE_ABSTRACT)/rast_tile_slow.lib $(TOP_FINAL)/rast_top.gds
 	$(call top_view,typical,$(TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rast_tile_typical.lib)
 	$(call top_view,fast,$(TOP_FAST))
 	$(call top_view,slow,$(TOP_SLOW),VIEW_LEF=$(HANDOFF)/rast_top/rast_top.lef)
+	python3 scripts/lef_outline.py --def $(TOP_FINAL)/rast_top.def --lef $(HANDOFF)/rast_top/rast_top.lef
 	ls -l $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
 
 # ===========================================================================

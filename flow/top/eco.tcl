@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # eco.tcl  Timing repair on the routed top, then reroute
 # ---------------------------------------------------------------------------
-# Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, SLOW_LIBS,
+# Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, ECO_LEFS, SLOW_LIBS,
 # FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW
 # and TOP_FLOW_DIR for the tile clock trim.
@@ -16,19 +16,20 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(ECO_ODB)
 source $::env(SET_RC)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
-
-# Extracted parasitics, one read for each corner
+# Extracted parasitics, one read for each corner. Extraction runs in
+# OpenROAD on a DEF of the design, as in sign-off, since the layout tool's
+# own extraction read about 10% more wire capacitance (13.7 ps of setup and
+# 1.1 ps of hold at FF on the routed top).
 proc eco_extract {file} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
+  write_def $file.def
+  set ::env(EXTRACT_LEFS) $::env(ECO_LEFS)
+  set ::env(EXTRACT_DEF) $file.def
+  set ::env(EXTRACT_SPEF) $file
+  exec openroad -no_init -threads 4 -exit $::env(TOP_FLOW_DIR)/../scripts/extract_spef.tcl > $file.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $file
   }
+  file delete $file.def
 }
 
 proc eco_report {stage} {
@@ -36,7 +37,15 @@ proc eco_report {stage} {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
 
+# The constraints follow the parasitics, as in sign-off, since the port
+# budgets take their reference register from the built and extracted tree
 eco_extract $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+
 eco_report routed
 
 # Tile clock pins on extracted parasitics. Routed clock wires moved the
