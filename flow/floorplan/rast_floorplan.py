@@ -103,7 +103,7 @@ def logic_area_from_netlist(path, lef_paths, scan_twin=True):
 # Outline and tiles
 # ===========================================================================
 
-def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, clone_cell_area):
+def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, clone_cell_area, die_width=None):
     # A mirrored tile moves by its pin shift, which widens one channel of the
     # pair, so the pitch leaves room for it.
     shift_x = abs(mirror_shift(tile_width, True, TRACKS["M5"]))
@@ -126,6 +126,15 @@ def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, 
     band = 3 * ORIGIN_GRID_X
     while band * band_height + (band // 3 - inset_right) * strip_height < band_needed:
         band += 3 * ORIGIN_GRID_X
+
+    # A frozen outline keeps its width whatever the logic area, as long as
+    # the logic still fits at the target utilization.
+    if die_width is not None:
+        fixed = die_width - 6 * pitch_x
+        if fixed % (3 * ORIGIN_GRID_X) or fixed < band:
+            raise ValueError(f"die width {um(die_width)} um leaves a band of {um(fixed)} um, "
+                             f"which is off the grid or under the {um(band)} um that the logic needs")
+        band = fixed
     strip = band // 3
 
     width = 6 * pitch_x + band
@@ -206,15 +215,19 @@ def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, 
     # the queue along these channels towards the triangle pins, with no room
     # for hold buffers. The flow lifts the blockages again after global
     # placement, so that repair can buffer there.
+    # The right groups' channels are kept clear too: left open, the placer
+    # spread the traverser's span dividers over them (run rast_top_s3 at
+    # placement, -987 ps at SS), and their paths then crossed a tile.
     blockages = []
-    for name in ("A", "B"):
+    for name in ("A", "B", "C", "D"):
         members = [t for t in tiles if t["group"] == name]
         lower_left = members[0]["box"]
         upper_right = members[3]["box"]
         vx0, vx1 = lower_left[2], upper_right[0]
         hy0, hy1 = lower_left[3], upper_right[1]
+        left = core_left if name in ("A", "B") else lower_left[0]
         blockages += [
-            [core_left, hy0, vx0 - CLONE_ARM, hy1],
+            [left, hy0, vx0 - CLONE_ARM, hy1],
             [vx1 + CLONE_ARM, hy0, upper_right[2], hy1],
             [vx0, lower_left[1], vx1, hy0 - CLONE_ARM],
             [vx0, hy1 + CLONE_ARM, vx1, upper_right[3]],
@@ -222,6 +235,9 @@ def plan(tile_width, tile_height, logic_area, channel, utilization, clone_bits, 
     lower = [t for t in tiles if t["group"] == "A"][3]["box"]
     upper = [t for t in tiles if t["group"] == "B"][0]["box"]
     blockages.append([core_left, lower[3], lower[2], upper[1]])
+    left_group = [t for t in tiles if t["group"] == "C"][3]["box"]
+    right_group = [t for t in tiles if t["group"] == "D"][0]["box"]
+    blockages.append([left_group[2], right_group[1], right_group[0], left_group[3]])
 
     band_box = [2 * pitch_x, core_bottom, 2 * pitch_x + band, core_notch_y]
     strip_box = [2 * pitch_x, core_notch_y, core_notch_x, core_top]
@@ -533,6 +549,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF for --netlist")
     parser.add_argument("--channel", type=float, default=10.0)
     parser.add_argument("--utilization", type=float, default=0.55)
+    parser.add_argument("--die-width", type=float, help="frozen die width in um; the band takes the rest")
     parser.add_argument("--clone-bits", type=int, default=507)
     parser.add_argument("--clone-cell-area", type=float, default=0.45,
                         help="um2 per cloned bit: scan flop, output inverter and its share of the clock gate")
@@ -551,7 +568,7 @@ def main():
         logic_area = args.logic_area
 
     fp = plan(tile_width, tile_height, logic_area, dbu(args.channel), args.utilization,
-              args.clone_bits, args.clone_cell_area)
+              args.clone_bits, args.clone_cell_area, dbu(args.die_width) if args.die_width else None)
     pins = place_pins(fp, args.scan_chains, args.tile_chains)
     errors = check(fp, pins, dbu(args.channel))
     if fp["clone_utilization"] > 0.6:

@@ -62,6 +62,9 @@ export PRE_FLOORPLAN_TCL    = $(TOP_DIR)/floorplan.tcl
 export TOP_FLOORPLAN_SCRIPT = $(PROJECT_DIR)/flow/floorplan/rast_floorplan.py
 export TOP_CHANNEL          = 10.0
 export TOP_BAND_UTILIZATION = 0.45
+# Outline frozen at the RTL freeze: the band takes what the tiles leave of
+# this width, and the floorplan fails if the logic no longer fits
+export TOP_DIE_WIDTH        = 656.928
 export TOP_SCAN_CHAINS      = 304
 export TILE_SCAN_CHAINS     = 16
 

@@ -31,6 +31,7 @@ puts [exec python3 $::env(TOP_FLOORPLAN_SCRIPT) \
   --logic-area [format %.1f $cell_area] \
   --channel $::env(TOP_CHANNEL) \
   --utilization $::env(TOP_BAND_UTILIZATION) \
+  --die-width $::env(TOP_DIE_WIDTH) \
   --scan-chains $::env(TOP_SCAN_CHAINS) \
   --tile-chains $::env(TILE_SCAN_CHAINS) \
   --out $::top_floorplan_dir]
