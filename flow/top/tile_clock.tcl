@@ -127,6 +127,11 @@ proc tile_clock_copies {tile} {
         dict set copies [$driver getName] 1
         break
       }
+
+      # Tie cells hold the constant broadcast bits
+      if {[$driver findITerm A] eq "NULL"} {
+        break
+      }
       set net [[$driver findITerm A] getNet]
     }
   }
