@@ -60,7 +60,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $top_inputs
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+  # Flat timing names the top's own reference register, since the tiles'
+  # registers would move the mean
+  set core_outside [list -clock clk -reference_pin [get_pins $::env(FLAT_PORT_REFERENCE)]]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 set apb_outside  [at_mean_arrival pclk]
 
 # ===========================================================================

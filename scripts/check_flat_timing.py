@@ -87,6 +87,10 @@ def parse_report(text):
                 raise ReportError(f"malformed tile list: {line}")
         elif key == "tile_cells":
             report["tile_cells"][values[0]] = int(values[1])
+        elif key == "reference":
+            if len(values) < 2 or not values[1].replace(".", "", 1).isdigit():
+                raise ReportError(f"malformed reference line: {line}")
+            report["reference"] = values[0]
         elif key in ("top_cells", "tile_ends", "tile_pins"):
             report[key] = int(values[0])
         elif key in ("session_s", "peak_mb"):
@@ -108,7 +112,7 @@ def parse_report(text):
         else:
             raise ReportError(f"unknown line: {line[:80]}")
 
-    for key in ("mode", "purpose", "top_spef", "tile_spef", "corners", "tiles"):
+    for key in ("mode", "purpose", "top_spef", "tile_spef", "corners", "tiles", "reference"):
         if key not in report:
             raise ReportError(f"no '{key}' line")
     for corner in report["corners"]:
@@ -215,6 +219,11 @@ def print_summary(reports, count):
             totals = [sum(report["annotation"][name][kind] for name in names) for kind in DRIVER_KINDS]
             print(f"{group:<8} {report['mode']:<6} {' '.join(report['corners']):<10} {totals[0]:11d} {totals[1]:8d} "
                   f"{totals[2]:9d} {totals[3]:9d}")
+
+    print()
+    print("port reference (the top's own registers)")
+    for report in reports:
+        print(f"  {report['mode']:<6} {' '.join(report['corners']):<10} {report['reference']}")
 
     for report in reports:
         if report["examples"]:

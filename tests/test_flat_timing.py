@@ -39,6 +39,7 @@ def report_lines(mode="func", corners=("slow", "fast"), setup=52.4, hold=6.1, pu
              f"tiles        {len(tiles)} {' '.join(tiles)}"]
     lines += [f"tile_cells   {tile} {tile_cells}" for tile in tiles]
     lines.append("top_cells    62154")
+    lines.append("reference    u_traverser.g_fifo[4].entry[2]$_DFF_P_/CLK 0.15 ps from the mean of 9775 top registers")
     annotation = annotation or {}
     for owner in ["top"] + list(tiles):
         unannotated, partial = annotation.get(owner, (0, 0))
@@ -264,3 +265,11 @@ def test_missing_slack_line_fails(tmp_path):
     status, output = run_check(tmp_path, [lines, report_lines(mode="shift")])
     assert status == 1
     assert "no slack line for corner fast" in output
+
+
+def test_missing_port_reference_fails(tmp_path):
+    # A report without the top's own port reference was timed against the
+    # tiles' registers too
+    lines = [line for line in report_lines() if not line.startswith("reference")]
+    status, output = run_check(tmp_path, [lines])
+    assert status == 1 and "no 'reference' line" in output

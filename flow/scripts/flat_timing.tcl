@@ -179,6 +179,39 @@ flush $report
 # Constraints
 # ===========================================================================
 
+# The port budgets count from the register nearest the mean clock arrival.
+# Sign-off reads the top with its tiles as macros and leaves their registers
+# out of that mean, while a flat read counts the tiles' 50,000 registers,
+# about 25 ps later than the top's own. The reference is therefore chosen
+# here among the top's registers, the same way, and handed to the
+# constraints, which then redefine the clock.
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set latencies {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string first / [get_full_name $cell]] >= 0 || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    dict set latencies $pin [expr {($early + $late) / 2.0}]
+  }
+}
+if {![dict size $latencies]} {
+  error "flat_timing: no arrival at the top's registers"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set best ""
+foreach {pin time} $latencies {
+  set gap [expr {abs($time - $mean)}]
+  if {$best eq "" || $gap < $best_gap || ($gap == $best_gap && [get_full_name $pin] < [get_full_name $best])} {
+    lassign [list $pin $gap] best best_gap
+  }
+}
+set ::env(FLAT_PORT_REFERENCE) [get_full_name $best]
+puts $report [format "reference    %s %.2f ps from the mean of %d top registers" $::env(FLAT_PORT_REFERENCE) $best_gap [dict size $latencies]]
+
 # The routed top and tiles both carry their clock trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
