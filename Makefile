@@ -13,6 +13,7 @@ include tools/flow.mk
 include tb/units/units.mk
 include tb/netlist/netlist.mk
 include flow/flat_timing.mk
+include flow/release.mk
 
 # ===========================================================================
 # Sources
