@@ -68,6 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=clip_hulls",
       "+test=latency",
       "+test=credits",
       "+test=apb",

@@ -187,9 +187,15 @@ Resets
 ======
 
 The two resets can be asserted alone or together and in any cycle. Each must
-be asserted for at least 4 cycles of the slower running clock: 20 ns in
-functional operation and 40 ns in scan shift. This covers the synchronizers
-of each reset in both domains and the four-phase handshakes.
+be held for at least the length that the following table gives. The lengths
+are derived in the block specification (section Minimum reset length).
+
+=========== =================== ==================== ==========
+Reset       Periods of ``pclk`` Functional operation Scan shift
+=========== =================== ==================== ==========
+``rst_n``   4                   20 ns                40 ns
+``presetn`` 6                   30 ns                60 ns
+=========== =================== ==================== ==========
 
 Entry and exit
 --------------

@@ -22,9 +22,60 @@ Testbench                Checks
 ``tb_credit``,
 ``tb_collector``
 ``rast_tile_tb``         the lane against 1,904 model stamps over all 16 straps, latency 17
-``rast_top_tb``          11 runs: every coverage word in order, latency 22, throughput,
-                         credits, APB, resets, clip changes
+                         for every stamp with coverage
+``rast_top_tb``          11 runs: every coverage word in order, latency 22 for every paced
+                         stamp, throughput, credits, APB, resets at their minimum length,
+                         clip changes
 ======================== ==================================================================
+
+Latency
+=======
+
+The tile testbench times every stamp with nonzero coverage. Such stamps leave
+the lane in the order they were driven, so each nonzero output is paired with
+the oldest stamp still owed, and a reset in flight drops the stamps it
+flushes. A stamp of zero coverage cannot be told from an empty cycle and is
+checked only by the cycle-exact compare. The top testbench times a stamp at
+the ports by pacing it, holding every credit back until the blend buffer is
+full and then returning one credit while the stamp waits (interface
+specification, section Timing of a credit). The latency run paces every stamp
+after the first 32, which are issued against the credits held after reset
+(209 of 241), and every other run paces 6 to 14. A timed stamp at any latency
+other than 17 in the tile or 22 at the top fails the run. Each bench prints
+``FIGURE`` lines for the lowest and highest latency and the number of stamps
+timed.
+
+Sign-off's ``gatesim`` check runs every bench run on the synthesized and on
+the final netlist, from three random starts and from all ones, in Verilator.
+Each run leaves its log, with its ``FIGURE`` lines, as
+``gatesim/synth/run.NAME.START.log`` and ``gatesim/final/run.NAME.START.log``
+in the sign-off output folder, where NAME is the run (``test=latency``, or
+``default`` for the tile) and START is ``seed1`` to ``seed3`` or ``ones``.
+Sign-off does not gather figures from these runs, so the following table is
+read from the logs. The runs were made on the final netlists of 23 December
+(tile routed at 01:41, top at 09:39).
+
+===== ============================== =================== ============== ========
+Level Simulation                     Run                 Stamps timed   Latency
+===== ============================== =================== ============== ========
+Tile  RTL, the simulator             ``h_reset/sim``     12,890         17 to 17
+Tile  RTL, sign-off bench            ``h_reset/so_tile`` 12,890         17 to 17
+Tile  synthesized and final netlist, ``h_reset/so_tile`` 12,890 in each 17 to 17
+      four starts each
+Top   RTL, the simulator, 12 runs    ``h_reset/sim``     293            22 to 22
+Top   RTL, sign-off bench, 12 runs   ``h_reset/so_top2`` 293            22 to 22
+Top   synthesized and final netlist, ``h_reset/so_top2`` 293 in each    22 to 22
+      four starts each, 12 runs
+===== ============================== =================== ============== ========
+
+On both netlists the run ``test=clip_hulls`` timed its 8 stamps at 22 cycles
+but failed on its throughput (10.691 px/cycle against 16). That failure was
+not examined here, and every other run passed on both netlists.
+
+The measurement was seen to fail. With one register added behind the lane's
+output (a copy of ``rast_tile.sv``), the tile bench timed 12,889 stamps at 18
+cycles and failed, and with one added behind the collector's output the top's
+latency run timed 209 stamps at 23 cycles and failed.
 
 Netlist checks
 ==============
@@ -33,32 +84,125 @@ The gate netlists of both levels are checked in the simulator with the
 kit's cell models and no timing (``make netsim``). The following table gives
 each check.
 
-===================== =================================================================
-Check                 What it does
-===================== =================================================================
-``scan-shift-tile``   shifts a random pattern through the 16 chains of the routed tile
-                      and compares every bit with the chains traced from the netlist
-``scan-shift-top``    the same for all 304 chains of the top, the 256 tile chains
-                      through the routed tile netlist in each of the 16 instances
-``reset-x-tile``      every flop starts at X, the reset is held for its minimum, and
-                      ``px_cov`` must be known afterwards, also with unknown inputs
-``reset-x-top``       the same for ``tri_ready``, ``cov_valid``, ``apb_pready`` and
-                      ``apb_pslverr``, and ``cov_data`` whenever ``cov_valid`` is 1
-===================== =================================================================
+=================== ===================================================================
+Check               What it does
+=================== ===================================================================
+``scan-shift-tile`` shifts a random pattern through the 16 chains of the routed tile
+                    and compares every bit with the chains traced from the netlist
+``scan-shift-top``  the same for all 304 chains of the top, the 256 tile chains
+                    through the routed tile netlist in each of the 16 instances
+``reset-x-tile``    every flop starts at X and ``rst_n`` is held for its minimum of
+                    20 ns. ``px_cov`` must be known afterwards, also with unknown
+                    inputs, and every flop with reset logic must hold its reset value
+                    after each edge at which its reset is asserted
+``reset-x-top``     the same for ``tri_ready``, ``cov_valid``, ``apb_pready`` and
+                    ``apb_pslverr``, and ``cov_data`` whenever ``cov_valid`` is 1, with
+                    both resets held for 30 ns, in six runs
+=================== ===================================================================
+
+``scripts/reset_xcheck.py`` finds the flops with reset logic in the netlist.
+Each reset port, each synchronizer flop and each registered copy of a reset
+is the root of a tree of buffers and inverters. A flop has reset logic when
+one asserted tree forces its D input to a constant, whatever the rest of its
+input cone holds. The cone is evaluated over 12 levels of logic with the
+primitives of the kit's cell models, which are also what the simulator runs.
+The script writes a probe module that samples each flop's reset on every
+falling edge of its clock and compares the flop with its reset value on the
+next falling edge. The final netlists hold 505 such flops in 77 registers at
+the top, with 14 reset stages, and 24 flops in 2 registers in the tile
+(valid bits and ``px_cov``). The top's runs probe 889 flops, those of the
+sixteen tiles included. The check fails when fewer are found (variables
+``RESET_TILE_MIN_PROBES`` and ``RESET_TOP_MIN_PROBES``), when one never sees
+its reset, or when one is unknown or wrong after a reset edge.
+
+The following table gives the runs of ``reset-x-top``. Several handshake
+flops are cleared by either reset, so two runs hold one reset alone while the
+other domain is still unknown.
+
+=================== ================================= =========================== ===================
+Run                 Resets                            Inputs in reset             First ``pclk`` edge
+=================== ================================= =========================== ===================
+``known_early``     together                          known                       0.1 ns
+``known_late``      together                          known                       4.9 ns
+``core_first``      ``rst_n`` alone for 30 ns first   known                       2.5 ns
+``apb_first``       ``presetn`` alone for 30 ns first known                       2.5 ns
+``unknown_data``    together                          data unknown                2.5 ns
+``unknown_control`` together                          data and handshakes unknown 4.9 ns
+=================== ================================= =========================== ===================
+
+Every run of both checks passed on the final netlists (run ``h_reset/netsim``),
+with 23,898 to 46,702 probe checks in each top run and 504 in each tile run.
 
 ``tests/test_netlist_checks.py`` shows each check failing on a broken copy
-(a shortened chain, a cut chain, a cut reset). Three of its tests use a small
-netlist built from kit cells and run in CI. The four tests on the layout
-netlists need the routed netlists, which a clean checkout does not have, so
-pytest lists them as skipped there. ``make netsim-negative`` runs them.
+(a shortened chain, a cut chain, a cut reset). Five of its tests use a small
+netlist built from kit cells and run in CI, one of them a cut reset that only
+the probes see. The ten tests on the layout netlists need the routed
+netlists, which a clean checkout does not have, so pytest lists them as
+skipped there. ``make netsim-negative`` runs them. Five of them cut resets
+that the output checks alone missed (a handshake end of each domain, a
+counter, a valid bit of the collector's delay line and one copy of the
+broadcast tile reset).
 
-The reset check does not find every missing reset. Of 65 register groups
-of the top whose reset was cut one at a time, the run with known data found
-25. Most of the others are overwritten before they are read or are flushed
-while the reset is held. Some handshake registers of ``u_cdc`` were among the
-misses, which was not examined further. A reset of 15 ns (three APB edges)
-leaves ``apb_pready`` and ``apb_pslverr`` unknown, so the specified minimum of
-20 ns has no margin in the APB domain.
+``make netsim-reset-sweep`` cuts, in turn, the reset of the first flop of
+every register with reset logic in the top's final netlist, once for each tree
+that clears it, and runs ``reset-x-top`` on each copy with the probes taken
+from the intact netlist. Of the 85 copies, 84 failed, each on a probe (run
+``h_reset/netsim``). The 65 register groups of the earlier search, cut as they
+were then, gave 61 failures where the output checks had found 25 on the
+netlist of that search. Of the other four, ``u_cdc.config_hold_q`` has no
+reset (its data are held while the request is up). Copy A of
+``u_broadcast.valid_q`` and ``u_collector.out_data_q`` have their reset more
+than three levels of logic from the flop, and both fail when cut deeper (four
+levels for the copy, and in the sweep for ``out_data_q``). The last is the one
+in the following table.
+
+===================== ========== ========================================================
+Register              Reset cut  Why no run can show it
+===================== ========== ========================================================
+``u_cdc.tri_event_q`` core reset it loads ``tri_valid & tri_ready``, and ``tri_ready`` is
+                                 cleared by the early core reset one edge before, so
+                                 the flop loads 0 with or without its own reset
+===================== ========== ========================================================
+
+The probes are found in a reference netlist, which ``make netsim`` takes to
+be the netlist under test. A flop whose reset logic synthesis had removed
+entirely would therefore not be probed. It would show only in the output
+checks or as a drop in the number of flops found.
+
+Reset length
+============
+
+The minimum lengths were derived anew (block specification, section Minimum
+reset length). The top testbench now holds ``rst_n`` for four ``pclk``
+periods and ``presetn`` for six in every reset of minimum length, which are
+20.12 ns and 30.18 ns with the bench's ``pclk`` of 5.03 ns, and holds both for
+30.18 ns at power-up and whenever they are asserted together. All 12 runs
+passed in RTL (runs ``h_reset/sim`` and ``h_reset/so_top2``), and every reset
+run passed on the synthesized and final netlists (run ``h_reset/so_top2``). ``reset-x-top``
+holds both resets for 30 ns and ``reset-x-tile`` holds ``rst_n`` for 20 ns.
+
+To see the requirement of more than three ``pclk`` periods, both resets were
+held for shorter times on the top's final netlist from an unknown start, with
+known inputs. The following table gives the outcome for three phases of the
+first ``pclk`` edge after the assertion (run ``h_reset/netsim``). Every
+failure is ``apb_pready`` still unknown at the release, and the probes found
+no flop wrong at any length.
+
+=========== ====== ====== ======
+Both resets 0.1 ns 2.5 ns 4.9 ns
+=========== ====== ====== ======
+10 ns       fail   fail   fail
+12 ns       pass   fail   fail
+15 ns       pass   pass   fail
+17 ns       pass   pass   pass
+20 to 30 ns pass   pass   pass
+=========== ====== ====== ======
+
+The simulation has no metastability and runs ``pclk`` at exactly 5 ns, so
+it shows the need without any reserve. The former minimum of 20 ns was one
+``pclk`` period over it, and 30 ns leaves two. ``rst_n`` alone below 20 ns was
+not simulated, and the requirement that ``pclk`` see it (more than 6 ns)
+rests on the derivation alone.
 
 Flat timing
 ===========

@@ -89,8 +89,20 @@ module rast_tile_tb;
   int   errors       = 0;
   int   compared     = 0;
   int   nonzero_seen = 0;
-  int   first_drive  = -1;
-  int   first_output = -1;
+
+  // Latency of every stamp with coverage. Such stamps leave in the order
+  // they were driven, so each nonzero output is paired with the oldest
+  // stamp still owed, whatever the pipeline depth.
+  int   owed_drive [$];
+  int   latency_min = 0;
+  int   latency_max = 0;
+  int   measured    = 0;
+  int   unpaired    = 0;
+  int   latency;
+
+  always @(posedge clk)
+    if (!rst_n)
+      owed_drive.delete();
 
   always @(negedge clk) begin
     if (checking) begin
@@ -103,8 +115,16 @@ module rast_tile_tb;
       end
       if (px_cov != 8'h00) begin
         nonzero_seen <= nonzero_seen + 1;
-        if (first_output < 0)
-          first_output <= cycle;
+        if (owed_drive.size() == 0) begin
+          unpaired++;
+        end else begin
+          latency = cycle - owed_drive.pop_front();
+          if (measured == 0 || latency < latency_min)
+            latency_min = latency;
+          if (measured == 0 || latency > latency_max)
+            latency_max = latency;
+          measured++;
+        end
       end
     end
   end
@@ -136,8 +156,8 @@ module rast_tile_tb;
     bc_data       = records[stamp][504:0];
     slot_expected = records[stamp][520 + 8*lane +: 8];
     slot_index    = 16'(stamp);
-    if (slot_expected != 8'h00 && first_drive < 0)
-      first_drive = cycle;
+    if (slot_expected != 8'h00)
+      owed_drive.push_back(cycle);
   endtask
 
   initial begin
@@ -188,12 +208,19 @@ module rast_tile_tb;
     // Results
     $display("stamps %0d over %0d lanes, %0d resets in flight, %0d cycles compared, %0d nonzero outputs, %0d errors",
              stamps, LANES, resets, compared, nonzero_seen, errors);
-    if (first_drive >= 0 && first_output >= 0)
-      $display("FIGURE tile_latency_cycles %0d", first_output - first_drive);
-    else
+    if (measured > 0) begin
+      $display("latency: %0d to %0d cycles over %0d stamps with coverage, %0d outputs unpaired, %0d owed",
+               latency_min, latency_max, measured, unpaired, owed_drive.size());
+      $display("FIGURE tile_latency_cycles %0d", latency_max);
+      $display("FIGURE tile_latency_min_cycles %0d", latency_min);
+      $display("FIGURE tile_latency_max_cycles %0d", latency_max);
+      $display("FIGURE tile_latency_stamps %0d", measured);
+    end else begin
       $display("no stamp with coverage was seen, latency not measured");
+    end
 
-    if (errors == 0 && first_output - first_drive == LATENCY && nonzero_seen > 0 && resets > 0)
+    if (errors == 0 && measured > 0 && latency_min == LATENCY && latency_max == LATENCY && unpaired == 0 &&
+        owed_drive.size() == 0 && resets > 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");

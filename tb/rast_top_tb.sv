@@ -118,7 +118,8 @@ module rast_top_tb;
 
   string  test_name;
   real    clk_period;
-  real    reset_min_ns;
+  real    core_reset_min_ns;
+  real    apb_reset_min_ns;
   int     errors;
   logic   running;
   longint cycle;
@@ -294,12 +295,15 @@ module rast_top_tb;
       $display("latency from issue: %0d to %0d cycles over %0d paced stamps", blend_latency_min,
                blend_latency_max, blend_paced);
       $display("FIGURE latency_cycles %0d", blend_latency_max);
+      $display("FIGURE latency_min_cycles %0d", blend_latency_min);
+      $display("FIGURE latency_max_cycles %0d", blend_latency_max);
+      $display("FIGURE latency_stamps %0d", blend_paced);
       if (blend_latency_min != LATENCY || blend_latency_max != LATENCY) begin
         errors++;
         $display("ERROR: stamp latency must be %0d cycles for every stamp", LATENCY);
       end
     end
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "clip_hulls")
       $display("FIGURE px_per_cycle %0.3f", px_per_cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1041,7 +1045,7 @@ module rast_top_tb;
   // presented during the reset are taken and counted. A read issued two
   // pclk periods before the release reaches its access phase in the reset.
   task automatic snapshot_around_core_reset(input int group);
-    realtime hold = 3 * reset_min_ns;
+    realtime hold = 3 * core_reset_min_ns;
     realtime settle_delay = 4 * clk_period + 4 * PCLK_PERIOD;
     for (int step = 0; step < 34; step++) begin
       realtime offset = -20.0 + 1.7 * step;
@@ -1078,7 +1082,7 @@ module rast_top_tb;
       else
         apb_reset_begin();
       push_group(group);
-      #(reset_min_ns);
+      #(apb_reset_min_ns);
       release_time = $realtime;
       if (with_core)
         release_core_reset();
@@ -1104,7 +1108,7 @@ module rast_top_tb;
       pace_request++;
       repeat (offset) @(negedge clk);
       #(0.25 * clk_period);
-      core_reset(reset_min_ns);
+      core_reset(core_reset_min_ns);
     end
     set_blend(BLEND_FREE, 0);
     drain();
@@ -1201,6 +1205,30 @@ module rast_top_tb;
     check_credit(CREDITS, 1'b0);
   endtask
 
+  // Stream of slivers that cross a corner of the clip rectangle, whose
+  // clipped boxes hold mostly empty lines
+  task automatic run_clip_hulls();
+    set_config(0);
+    set_blend(BLEND_FREE, 0);
+
+    window_open  = 1'b1;
+    window_words = 0;
+    push_group(0);
+    drain();
+    window_open = 1'b0;
+
+    px_per_cycle = 16.0 * window_words / (window_last - window_first + 1);
+    $display("clip_hulls: %0d stamps in %0d cycles", window_words, window_last - window_first + 1);
+    if (window_words != group_words(0))
+      fail("clip_hulls word count differs from the vectors");
+    if (px_per_cycle < 16.0)
+      fail($sformatf("throughput %0.3f px/cycle is below 16", px_per_cycle));
+
+    paced_probe(1, 8);
+    check_counters();
+    check_credit(CREDITS, 1'b0);
+  endtask
+
   // Every stamp after the first 32 is paced.
   task automatic run_latency();
     set_config(0);
@@ -1256,7 +1284,7 @@ module rast_top_tb;
 
     // presetn leaves the credit error
     set_blend(BLEND_FREE, 0);
-    apb_reset(reset_min_ns, 1'b0);
+    apb_reset(apb_reset_min_ns, 1'b0);
     check_credit(CREDITS, 1'b1);
     set_config(2);
     push_group(2);
@@ -1268,7 +1296,7 @@ module rast_top_tb;
     repeat (RESET_GRACE + 1) @(posedge clk);
     @(negedge clk);
     spare_request += 12;
-    #(reset_min_ns);
+    #(core_reset_min_ns);
     core_reset_end();
     wait_core_running();
     check_credit(CREDITS, 1'b0);
@@ -1278,7 +1306,7 @@ module rast_top_tb;
     set_blend(BLEND_HOLD, 0);
     push_group(3);
     wait_hold_full();
-    core_reset(reset_min_ns);
+    core_reset(core_reset_min_ns);
     push_group(4);
     wait_hold_full();
     wait_quiet(100);
@@ -1451,7 +1479,7 @@ module rast_top_tb;
     wait_words(group_words(0) / 3);
     #($urandom_range(999, 0) * 0.001);
     core_reset_begin();
-    #(reset_min_ns);
+    #(core_reset_min_ns);
     fork
       side_access(1'b0, ADDR_CLIP_X, 32'h0);
     join_none
@@ -1468,7 +1496,7 @@ module rast_top_tb;
     set_blend(BLEND_HOLD, 0);
     push_group(2);
     wait_hold_full();
-    core_reset(reset_min_ns);
+    core_reset(core_reset_min_ns);
     push_group(3);
     wait_hold_full();
     wait_quiet(100);
@@ -1543,7 +1571,7 @@ module rast_top_tb;
     fork
       side_access(1'b0, ADDR_CLIP_X, 32'h0);
     join_none
-    apb_reset(reset_min_ns, 1'b0);
+    apb_reset(apb_reset_min_ns, 1'b0);
     push_group(1);
     side_expect(CLIP_RESET, "CLIP_X read as presetn ends");
     drain();
@@ -1574,7 +1602,7 @@ module rast_top_tb;
         side_access(1'b0, ADDR_TRI_COUNT, 32'h0);
       join_none
       #(2.0 + i * 3.7);
-      apb_reset(reset_min_ns, 1'b0);
+      apb_reset(apb_reset_min_ns, 1'b0);
       wait (side_done == 1'b1);
       if (!side_aborted && side_error === 1'b0 && side_data !== accepted_count)
         fail($sformatf("TRI_COUNT read across presetn returns 0x%08h", side_data));
@@ -1604,7 +1632,7 @@ module rast_top_tb;
         side_access(1'b0, ADDR_ID, 32'h0);
       join_none
       both_reset_begin();
-      #(reset_min_ns);
+      #(apb_reset_min_ns);
       if (variant == 0) begin
         release_core_reset();
         apb_reset_end();
@@ -1650,7 +1678,7 @@ module rast_top_tb;
       apb_write(ADDR_CLIP_Y, group_clip_y(group));
       apb_write(ADDR_COMMIT, 32'h0);
       #(i * SWEEP_STEP_NS);
-      core_reset(reset_min_ns);
+      core_reset(core_reset_min_ns);
       push_group(group);
       drain();
     end
@@ -1668,7 +1696,7 @@ module rast_top_tb;
         side_access(1'b0, ADDR_TRI_COUNT, 32'h0);
       join_none
       #(i * SWEEP_STEP_NS);
-      core_reset(reset_min_ns);
+      core_reset(core_reset_min_ns);
       push_group(group);
       wait (side_done == 1'b1);
       if (side_aborted)
@@ -1708,10 +1736,10 @@ module rast_top_tb;
       apb_write(ADDR_COMMIT, 32'h0);
       #(i * SWEEP_STEP_NS);
       if (i % 4 < 2) begin
-        apb_reset(reset_min_ns, 1'b0);
+        apb_reset(apb_reset_min_ns, 1'b0);
       end else begin
         both_reset_begin();
-        #(reset_min_ns);
+        #(apb_reset_min_ns);
         release_core_reset();
         apb_reset_end();
         sync_core_config();
@@ -1896,7 +1924,9 @@ module rast_top_tb;
     reader_stopped   = 1'b0;
     reset_registers();
     sync_core_config();
-    reset_min_ns     = 4 * PCLK_PERIOD;
+    // Shortest resets the interface allows
+    core_reset_min_ns = 4 * PCLK_PERIOD;
+    apb_reset_min_ns  = 6 * PCLK_PERIOD;
 
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
@@ -1922,14 +1952,15 @@ module rast_top_tb;
       end
     join_none
 
-    // Power-up: both resets at the minimum length from whatever state
-    #(reset_min_ns);
+    // Power-up from whatever state, both resets for the longer minimum
+    #(apb_reset_min_ns);
     release_core_reset();
     presetn = 1'b1;
     running = 1'b1;
 
     case (test_name)
       "workload":   run_workload();
+      "clip_hulls": run_clip_hulls();
       "latency":    run_latency();
       "credits":    run_credits();
       "apb":        run_apb();

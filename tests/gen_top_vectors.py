@@ -3,6 +3,7 @@
 # gen_top_vectors.py  Vectors of the top-level testbench from the model
 # -----------------------------------------------------------------------------
 
+import math
 import os
 import random
 import sys
@@ -41,6 +42,7 @@ LEFT = config(x=(0, 1029))
 CORNER = config(x=(0, 1050), y=(0, 1060))
 CORNER_DISABLED = config(enable=0, x=(0, 1050), y=(0, 1060))
 NARROW = config(x=(0, 1003))
+WINDOW = config(x=(1024, 3071), y=(1024, 3071))
 LOWER_LEFT_DISABLED = config(enable=0, x=(0, 2047), y=(1000, 4095))
 LOWER_AREA = (0, 1000, 2047, SCREEN_MAX)
 
@@ -149,6 +151,52 @@ def special_hulls():
         cubic([(100, 100), (100.0625, 100), (100, 140)], 32, ((-7.9, 0.5, 1.0), (7.9, -0.5, -1.0), (0.0, 0.2, 0.3))),
         quadratic([(700, 100), (760, 100.0625), (700, 100.125)], 40),
     ]
+
+
+def corner_sliver(rng, cfg, rows, reaches=(3.0, 15.0)):
+    # Long sliver that crosses one corner of the clip rectangle, so its
+    # clipped box is far larger than its clipped area
+    corner_x = rng.choice([cfg["clip_xmin"], cfg["clip_xmax"] + 1])
+    corner_y = rng.choice([cfg["clip_ymin"], cfg["clip_ymax"] + 1])
+    inward_x = 1 if corner_x == cfg["clip_xmin"] else -1
+    inward_y = 1 if corner_y == cfg["clip_ymin"] else -1
+
+    # Entry on the horizontal clip edge, exit on the vertical one
+    across = rng.uniform(10, 60)
+    down = across * (rng.uniform(0.25, 0.6) if rows else rng.uniform(1.7, 4.0))
+    entry = (corner_x + inward_x * across, corner_y)
+    leave = (corner_x, corner_y + inward_y * down)
+    reach = rng.uniform(*reaches)
+    far_entry = (entry[0] + (entry[0] - leave[0]) * reach, entry[1] + (entry[1] - leave[1]) * reach)
+    far_leave = (leave[0] + (leave[0] - entry[0]) * reach, leave[1] + (leave[1] - entry[1]) * reach)
+
+    # Third vertex beside the crossing, towards the inside
+    middle = ((entry[0] + leave[0]) / 2, (entry[1] + leave[1]) / 2)
+    width = rng.uniform(2, 14)
+    length = math.hypot(leave[0] - entry[0], leave[1] - entry[1])
+    normal = (inward_x * abs(leave[1] - entry[1]) / length, inward_y * abs(leave[0] - entry[0]) / length)
+    apex = (middle[0] + normal[0] * width, middle[1] + normal[1] * width)
+    points = [far_entry, far_leave, apex]
+    if rng.random() < 0.5:
+        return quadratic(points, rng.randint(8, 40))
+    return cubic(points, rng.randint(8, 40))
+
+
+def corner_slivers(rng, count, cfg, reaches=(3.0, 15.0)):
+    # Slivers of 8 to 40 stamps whose clipped box holds eight times as many,
+    # half of them walked by rows and half by columns
+    result = []
+    while len(result) < count:
+        rows = len(result) % 2 == 0
+        word = corner_sliver(rng, cfg, rows, reaches)
+        state = model.setup(model.unpack_triangle(word), cfg)
+        if state is None or state["rows"] != rows:
+            continue
+        x_lo, x_hi, y_lo, y_hi = state["box"]
+        stamps = len(model.stamps(state))
+        if 8 <= stamps <= 40 and (x_hi - x_lo + 1) * (y_hi - y_lo + 1) >= 8 * stamps:
+            result.append(word)
+    return result
 
 
 # =============================================================================
@@ -296,6 +344,16 @@ def run_workload():
 
     # Group 3: probe
     run.group(BAND, band_crossers(rng, 3, BAND, PROBE_STAMPS), low=PROBE_STAMPS)
+    run.write()
+
+
+def run_clip_hulls():
+    rng = random.Random(12)
+    run = Run("clip_hulls")
+
+    # Group 0: stream of corner slivers, group 1: probe
+    run.group(WINDOW, corner_slivers(rng, 96, WINDOW))
+    run.group(WINDOW, corner_slivers(rng, 4, WINDOW), low=PROBE_STAMPS)
     run.write()
 
 
@@ -494,6 +552,7 @@ def run_random():
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     run_workload()
+    run_clip_hulls()
     run_latency()
     run_credits()
     run_apb()

@@ -7,7 +7,8 @@ copy with one chain broken or one reset cut.
 A small tile netlist written here from kit cells runs in every test run.
 The layout's own netlists run only with NETSIM_NETLISTS=1 (make
 netsim-negative), because they exist only after the layout has been run;
-then a missing netlist fails the test.
+then a missing netlist fails the test. The sweep over every reset of the
+top also needs NETSIM_SWEEP=1 (make netsim-reset-sweep).
 """
 
 import os
@@ -24,9 +25,18 @@ import scan_shift  # noqa: E402
 LAYOUT_RUNS = os.environ.get("NETSIM_NETLISTS") == "1"
 TILE_NETLIST = ROOT / os.environ.get("TILE_NETLIST", "build/tile/final/rast_tile.v")
 TOP_NETLIST = ROOT / os.environ.get("TOP_NETLIST", "build/top/final/rast_top.v")
-NEGATIVE = ROOT / "build" / "netsim" / "negative"
+NEGATIVE = ROOT / os.environ.get("NETSIM_NEGATIVE", "build/netsim/negative")
+SWEEP_RUNS = os.environ.get("NETSIM_SWEEP") == "1"
 
 layout_only = pytest.mark.skipif(not LAYOUT_RUNS, reason="layout netlists run with NETSIM_NETLISTS=1")
+sweep_only = pytest.mark.skipif(not (LAYOUT_RUNS and SWEEP_RUNS),
+                                reason="the reset sweep runs with NETSIM_NETLISTS=1 NETSIM_SWEEP=1")
+
+# Cut resets that no four-state run can show, each with the reason
+UNSEEN_CUTS = {
+    ("u_cdc.tri_event_q", "\\u_cdc.core_rst_n_q$_DFF_P_"):
+        "loads tri_valid & tri_ready, and tri_ready is cleared by the early reset one edge before",
+}
 
 
 def run_check(target, folder, **variables):
@@ -157,16 +167,41 @@ def test_small_tile_scan_shift(small):
 
 def test_small_tile_reset(small):
     folder, netlist = small
-    status, log = run_check("reset-x-tile", folder / "good", TILE_NETLIST=netlist)
+    status, log = run_check("reset-x-tile", folder / "good", TILE_NETLIST=netlist, RESET_TILE_MIN_PROBES=10)
     assert status == 0, log
-    assert log.count("every control output known, PASS") == 2
+    assert log.count("every control output known, 10 flops right after every reset edge, PASS") == 2
 
     broken = folder / "rast_tile_reset.v"
     script("reset_xcheck.py", ["cut", "--netlist", str(netlist), "--flop", "valid_1", "--reset-root", "rst_n",
                                "--deasserted", "1", "--output", str(broken)])
-    status, log = run_check("reset-x-tile", folder / "reset", TILE_NETLIST=broken)
+    status, log = run_check("reset-x-tile", folder / "reset", TILE_NETLIST=broken, TILE_RESET_REFERENCE=netlist,
+                            RESET_TILE_MIN_PROBES=10)
     assert status != 0, log
     assert "reset: px_cov = x" in log
+    assert "valid_1 QN is x after a reset edge" in log
+
+
+# A coverage flop whose reset is cut loads a valid bit that the same edge
+# clears, so the output is known again before the release and only the
+# probe after the first reset edge sees it.
+def test_small_tile_reset_probe(small):
+    folder, netlist = small
+    broken = folder / "rast_tile_cover.v"
+    script("reset_xcheck.py", ["cut", "--netlist", str(netlist), "--flop", "cover_3", "--reset-root", "rst_n",
+                               "--deasserted", "1", "--output", str(broken)])
+    status, log = run_check("reset-x-tile", folder / "cover", TILE_NETLIST=broken, TILE_RESET_REFERENCE=netlist,
+                            RESET_TILE_MIN_PROBES=10)
+    assert status != 0, log
+    assert "reset: px_cov = x" not in log
+    assert "cover_3 QN is x after a reset edge" in log
+    assert "check: 1 flops unknown or wrong after a reset edge" in log
+
+
+def test_small_tile_reset_too_few(small):
+    folder, netlist = small
+    status, log = run_check("reset-x-tile", folder / "few", TILE_NETLIST=netlist, RESET_TILE_MIN_PROBES=11)
+    assert status != 0, log
+    assert "check: 10 flops with reset logic probed, at least 11 expected" in log
 
 
 # ===========================================================================
@@ -222,16 +257,20 @@ def test_top_scan_broken():
 
 
 @layout_only
-def test_tile_reset_cut():
+@pytest.mark.parametrize("flop, depth, message", [
+    ("\\valid[1]$_SDFF_PP0_", 3, "reset: px_cov = x"),
+    ("\\u_coverage.px_cov[5]$_SDFF_PP0_", 4, "u_coverage.px_cov[5]$_SDFF_PP0_ QN is x after a reset edge"),
+])
+def test_tile_reset_cut(flop, depth, message):
     netlist = layout_netlist(TILE_NETLIST)
-    folder = NEGATIVE / "reset_tile"
+    folder = NEGATIVE / "reset_tile" / group_folder(flop)
     folder.mkdir(parents=True, exist_ok=True)
     broken = folder / "rast_tile_cut.v"
-    script("reset_xcheck.py", ["cut", "--netlist", str(netlist), "--flop", "\\valid[1]$_SDFF_PP0_",
+    script("reset_xcheck.py", ["cut", "--netlist", str(netlist), "--flop", flop, "--depth", str(depth),
                                "--reset-root", "rst_n", "--deasserted", "1", "--output", str(broken)])
-    status, log = run_check("reset-x-tile", folder, TILE_NETLIST=broken)
+    status, log = run_check("reset-x-tile", folder, TILE_NETLIST=broken, TILE_RESET_REFERENCE=netlist)
     assert status != 0, log
-    assert "reset: px_cov = x" in log
+    assert message in log
 
 
 @layout_only
@@ -245,6 +284,75 @@ def test_top_reset_cut():
                                "--flop", "\\u_apb_regs.pready_q$_DFFE_PP_",
                                "--reset-root", "\\u_cdc.u_apb_reset.sync_q$_DFF_P_", "--deasserted", "0",
                                "--output", str(broken)])
-    status, log = run_check("reset-x-top", folder, TOP_NETLIST=broken, TILE_NETLIST=tile)
+    status, log = run_check("reset-x-top", folder, TOP_NETLIST=broken, TILE_NETLIST=tile, TOP_RESET_REFERENCE=top)
     assert status != 0, log
     assert "reset: apb_pready = x" in log
+
+
+# Control flops whose cut reset the output checks alone did not show: a
+# handshake end cleared by either reset, a counter, a valid bit of the
+# collector's delay line and one copy of the broadcast tile reset.
+@layout_only
+@pytest.mark.parametrize("flop, root, message", [
+    ("\\u_cdc.config_ack_q$_DFF_P_", "\\u_cdc.core_rst_n_q$_DFF_P_",
+     "flops unknown or wrong after a reset edge"),
+    ("\\u_cdc.snapshot_req_q$_DFFE_PP_", "\\u_cdc.apb_rst_n_q$_DFF_P_",
+     "flops unknown or wrong after a reset edge"),
+    ("\\u_cdc.stamp_count_q[7]$_DFFE_PP_", "\\u_cdc.core_rst_n_q$_DFF_P_",
+     "flops unknown or wrong after a reset edge"),
+    ("\\u_collector.gen_delay[10].valid_q$_DFF_P_", "\\u_cdc.core_rst_n_q$_DFF_P_",
+     "flops unknown or wrong after a reset edge"),
+    ("\\u_broadcast.tile_rst_n_q$_DFF_P__clone_B", "\\u_cdc.core_rst_n_q$_DFF_P_",
+     "flops with reset logic never saw their reset"),
+])
+def test_top_reset_cut_control(flop, root, message):
+    tile = layout_netlist(TILE_NETLIST)
+    top = layout_netlist(TOP_NETLIST)
+    folder = NEGATIVE / "reset_top_control" / group_folder(flop)
+    folder.mkdir(parents=True, exist_ok=True)
+    broken = folder / "rast_top_cut.v"
+    script("reset_xcheck.py", ["cut", "--netlist", str(top), "--block", str(tile), "--flop", flop,
+                               "--reset-root", root, "--deasserted", "0", "--output", str(broken)])
+    status, log = run_check("reset-x-top", folder, TOP_NETLIST=broken, TILE_NETLIST=tile, TOP_RESET_REFERENCE=top)
+    assert status != 0, log
+    assert message in log
+
+
+# Every register with reset logic, with each reset that clears it cut in
+# turn. The intact netlist must pass first, and a copy counts as found only
+# where a probe or an output check saw the cut. All but UNSEEN_CUTS must be
+# found.
+FINDINGS = ("flops unknown or wrong after a reset edge", "never saw their reset",
+            "samples with an unknown control output", "the testbench did not end with BENCH PASS")
+
+
+@sweep_only
+def test_top_reset_sweep():
+    tile = layout_netlist(TILE_NETLIST)
+    top = layout_netlist(TOP_NETLIST)
+    folder = NEGATIVE / "reset_sweep"
+    status, log = run_check("reset-x-top", folder / "lane", TOP_NETLIST=top, TILE_NETLIST=tile,
+                            TOP_RESET_REFERENCE=top)
+    assert status == 0, log
+
+    script("reset_xcheck.py", ["sweep", "--netlist", str(top), "--block", str(tile), "--reset-port", "rst_n",
+                               "--reset-port", "presetn", "--output", str(folder / "copies")])
+    unseen = {}
+    report = []
+    for line in (folder / "copies" / "manifest.tsv").read_text().splitlines():
+        group, flop, root, copy, note = line.split("\t")
+        assert copy != "-", line
+        status, log = run_check("reset-x-top", folder / "lane", TOP_NETLIST=copy, TILE_NETLIST=tile,
+                                TOP_RESET_REFERENCE=top)
+        found = [finding for finding in FINDINGS if finding in log]
+        assert status == 0 or found, log
+        report.append(f"{group}\t{root}\t{'found: ' + found[0] if status else 'unseen'}")
+        if status == 0:
+            unseen[(group, root)] = log
+        Path(copy).unlink()
+    (folder / "report.tsv").write_text("\n".join(report) + "\n")
+    assert set(unseen) == set(UNSEEN_CUTS), sorted(set(unseen) ^ set(UNSEEN_CUTS))
+
+
+def group_folder(flop):
+    return "".join(c if c.isalnum() else "_" for c in flop.strip("\\"))

@@ -24,7 +24,8 @@ NETSIM_SEED  ?= 1
 NETSIM_IN    := $(NETSIM)/in
 NETSIM_CELLS := $(NETSIM)/cells/asap7_cells.v
 
-.PHONY: scan-shift-tile scan-shift-top reset-x-tile reset-x-top netsim netsim-negative scan-shift-tile-verilator
+.PHONY: scan-shift-tile scan-shift-top reset-x-tile reset-x-top netsim netsim-negative netsim-reset-sweep \
+        scan-shift-tile-verilator
 
 netsim: scan-shift-tile scan-shift-top reset-x-tile reset-x-top
 
@@ -102,31 +103,68 @@ scan-shift-top: $(NETSIM_CELLS)
 # Reset from an unknown state
 # ===========================================================================
 
-# $(call reset_run,LEVEL,BENCH,FILES,NAME,PLUSARGS,SAMPLES)
-define reset_run
-	$(call netsim_run,$(2),$(3),$(5),$(NETSIM_SEED),$(NETSIM)/reset_$(1)/$(4).log)
-	python3 scripts/reset_xcheck.py check --log $(NETSIM)/reset_$(1)/$(4).log --min-samples $(6)
+# The flops with reset logic are found in these. They differ from the
+# netlists under test only in the negative tests, where a reset is cut.
+TILE_RESET_REFERENCE ?= $(TILE_NETLIST)
+TOP_RESET_REFERENCE  ?= $(TOP_NETLIST)
+
+# Flops with reset logic in the final netlists (one tile's, and the top's
+# own with those of the sixteen tiles). Fewer means that reset logic was
+# lost between netlists, or that the search no longer sees it.
+RESET_TILE_MIN_PROBES ?= 24
+RESET_TOP_MIN_PROBES  ?= 889
+
+# Minimum lengths of the specification, for rst_n and for both resets
+RESET_TILE_NS ?= 20
+RESET_TOP_NS  ?= 30
+
+# $(call reset_probes,LEVEL,REFERENCE,OPTIONS,MORE_REFERENCES) finds the
+# flops with reset logic, again only when a reference or the script is newer.
+define reset_probes
+	if test $(NETSIM)/reset_$(1)/probes.sv -nt scripts/reset_xcheck.py \
+	  $(foreach file,$(2) $(4),&& test $(NETSIM)/reset_$(1)/probes.sv -nt $(file)); then \
+	  echo "netsim: probes of $(2) kept"; \
+	else \
+	  python3 scripts/reset_xcheck.py probes --netlist $(2) $(3) --output $(NETSIM)/reset_$(1)/probes.sv.new \
+	    --list $(NETSIM)/reset_$(1)/registers.txt && mv $(NETSIM)/reset_$(1)/probes.sv.new $(NETSIM)/reset_$(1)/probes.sv; \
+	fi
 endef
 
-RESET_TILE_FILES = $(NETSIM_CELLS) $(NETSIM_IN)/rast_tile.v tb/netlist/reset_x_tile_tb.sv
-RESET_TOP_FILES  = $(NETSIM_CELLS) $(NETSIM_IN)/rast_tile.v $(NETSIM_IN)/rast_top.v tb/netlist/reset_x_top_tb.sv
+# $(call reset_run,LEVEL,BENCH,FILES,NAME,PLUSARGS,SAMPLES,PROBES)
+define reset_run
+	$(call netsim_run,$(2),$(3),$(5),$(NETSIM_SEED),$(NETSIM)/reset_$(1)/$(4).log)
+	python3 scripts/reset_xcheck.py check --log $(NETSIM)/reset_$(1)/$(4).log --min-samples $(6) --min-probes $(7)
+endef
+
+RESET_TILE_FILES = $(NETSIM_CELLS) $(NETSIM_IN)/rast_tile.v $(NETSIM)/reset_tile/probes.sv tb/netlist/reset_x_tile_tb.sv
+RESET_TOP_FILES  = $(NETSIM_CELLS) $(NETSIM_IN)/rast_tile.v $(NETSIM_IN)/rast_top.v $(NETSIM)/reset_top/probes.sv \
+                   tb/netlist/reset_x_top_tb.sv
 
 reset-x-tile: $(NETSIM_CELLS)
 	$(call netsim_copy,$(TILE_NETLIST),$(NETSIM_IN)/rast_tile.v)
+	$(call netsim_copy,$(TILE_RESET_REFERENCE),$(NETSIM_IN)/reset_reference/rast_tile.v)
 	mkdir -p $(NETSIM)/reset_tile
-	$(call reset_run,tile,reset_x_tile_tb,$(RESET_TILE_FILES),known,,100)
-	$(call reset_run,tile,reset_x_tile_tb,$(RESET_TILE_FILES),unknown,+unknown_data,100)
+	$(call reset_probes,tile,$(NETSIM_IN)/reset_reference/rast_tile.v,--reset-port rst_n --bench reset_x_tile_tb,)
+	$(call reset_run,tile,reset_x_tile_tb,$(RESET_TILE_FILES),known,+reset_ns=$(RESET_TILE_NS),100,$(RESET_TILE_MIN_PROBES))
+	$(call reset_run,tile,reset_x_tile_tb,$(RESET_TILE_FILES),unknown,+unknown_data +reset_ns=$(RESET_TILE_NS),100,$(RESET_TILE_MIN_PROBES))
 
-# pclk's first edge early and late in its period, so that the four APB
-# edges of the reset fall at both ends of the window
+# pclk's first edge early and late in its period, so that the APB edges of
+# the reset fall at both ends of the window. The staggered runs hold one
+# reset alone for 30 ns while the other domain is still unknown.
 reset-x-top: $(NETSIM_CELLS)
 	$(call netsim_copy,$(TOP_NETLIST),$(NETSIM_IN)/rast_top.v)
 	$(call netsim_copy,$(TILE_NETLIST),$(NETSIM_IN)/rast_tile.v)
+	$(call netsim_copy,$(TOP_RESET_REFERENCE),$(NETSIM_IN)/reset_reference/rast_top.v)
+	$(call netsim_copy,$(TILE_RESET_REFERENCE),$(NETSIM_IN)/reset_reference/rast_tile.v)
 	mkdir -p $(NETSIM)/reset_top
-	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),known_early,+apb_phase_ps=100,1000)
-	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),known_late,+apb_phase_ps=4900,1000)
-	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),unknown_data,+unknown_data +apb_phase_ps=2500,1000)
-	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),unknown_control,+unknown_data +unknown_control +apb_phase_ps=4900,1000)
+	$(call reset_probes,top,$(NETSIM_IN)/reset_reference/rast_top.v,--block $(NETSIM_IN)/reset_reference/rast_tile.v \
+	  --reset-port rst_n --reset-port presetn --bench reset_x_top_tb,$(NETSIM_IN)/reset_reference/rast_tile.v)
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),known_early,+reset_ns=$(RESET_TOP_NS) +apb_phase_ps=100,1000,$(RESET_TOP_MIN_PROBES))
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),known_late,+reset_ns=$(RESET_TOP_NS) +apb_phase_ps=4900,1000,$(RESET_TOP_MIN_PROBES))
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),core_first,+reset_ns=$(RESET_TOP_NS) +stagger_ns=30 +apb_phase_ps=2500,1000,$(RESET_TOP_MIN_PROBES))
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),apb_first,+reset_ns=$(RESET_TOP_NS) +stagger_ns=-30 +apb_phase_ps=2500,1000,$(RESET_TOP_MIN_PROBES))
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),unknown_data,+reset_ns=$(RESET_TOP_NS) +unknown_data +apb_phase_ps=2500,1000,$(RESET_TOP_MIN_PROBES))
+	$(call reset_run,top,reset_x_top_tb,$(RESET_TOP_FILES),unknown_control,+reset_ns=$(RESET_TOP_NS) +unknown_data +unknown_control +apb_phase_ps=4900,1000,$(RESET_TOP_MIN_PROBES))
 
 # ===========================================================================
 # Tile shift bench in Verilator
@@ -156,3 +194,9 @@ scan-shift-tile-verilator: scan-shift-tile
 netsim-negative:
 	NETSIM_NETLISTS=1 TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	  python3 -m pytest -q tests/test_netlist_checks.py
+
+# Every register of the top with reset logic, each of its resets cut in
+# turn (85 copies, about 5 minutes). Only the listed unseen cuts may pass.
+netsim-reset-sweep:
+	NETSIM_NETLISTS=1 NETSIM_SWEEP=1 TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  python3 -m pytest -q tests/test_netlist_checks.py -k sweep

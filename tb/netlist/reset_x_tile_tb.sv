@@ -6,10 +6,7 @@
 
 module reset_x_tile_tb;
 
-  // The shortest reset lasts four periods of the 5 ns pclk, which are 20
-  // cycles of clk.
   localparam real PERIOD       = 1.0;
-  localparam int  RESET_CYCLES = 20;
   localparam int  CHECK_CYCLES = 100;
 
   logic         clk = 1'b0;
@@ -34,6 +31,9 @@ module reset_x_tile_tb;
     .scan_out (scan_out)
   );
 
+  // Every flop with reset logic, right after each edge of its reset
+  reset_x_probes u_probes ();
+
   // Rising edges a quarter period into each cycle, so that the reset ends
   // between two edges.
   initial
@@ -50,11 +50,14 @@ module reset_x_tile_tb;
   // With +unknown_data the data inputs stay unknown for the whole run and
   // bc_valid is unknown while the reset is asserted, as it is at the top
   // before the broadcast register has seen its own reset.
-  bit unknown_data;
+  bit  unknown_data;
+  real reset_time;
 
   initial begin
     unknown_data = $test$plusargs("unknown_data");
-    $display("reset: %s data inputs", unknown_data ? "unknown" : "known");
+    if (!$value$plusargs("reset_ns=%f", reset_time))
+      reset_time = 20.0;
+    $display("reset: %s data inputs, reset %0.1f ns", unknown_data ? "unknown" : "known", reset_time);
     if (unknown_data) begin
       lane_id  = 'x;
       bc_data  = 'x;
@@ -68,7 +71,7 @@ module reset_x_tile_tb;
         bc_data[i] = 1'($urandom);
     end
 
-    #(RESET_CYCLES * PERIOD);
+    #(reset_time);
     rst_n    = 1'b1;
     bc_valid = 1'b0;
   end
@@ -83,7 +86,8 @@ module reset_x_tile_tb;
   initial begin
     samples = 0;
     unknown = 0;
-    repeat (RESET_CYCLES) @(negedge clk);
+    #(PERIOD / 10);
+    repeat (int'($floor(reset_time / PERIOD))) @(negedge clk);
     for (int n = 0; n < CHECK_CYCLES; n++) begin
       samples++;
       if ($isunknown(px_cov)) begin
@@ -95,7 +99,9 @@ module reset_x_tile_tb;
     end
 
     $display("reset: %0d samples after release, %0d unknown", samples, unknown);
-    if (unknown == 0 && samples == CHECK_CYCLES)
+    $display("reset: %0d flops with reset logic, %0d checked at a reset edge, %0d checks, %0d wrong",
+             u_probes.FLOPS, u_probes.checked(), u_probes.checks, u_probes.wrong);
+    if (unknown == 0 && samples == CHECK_CYCLES && u_probes.wrong == 0 && u_probes.checked() == u_probes.FLOPS)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");

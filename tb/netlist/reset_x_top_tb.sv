@@ -6,10 +6,8 @@
 
 module reset_x_top_tb;
 
-  // The shortest reset lasts four periods of pclk.
   localparam real CORE_PERIOD  = 1.0;
   localparam real APB_PERIOD   = 5.0;
-  localparam real RESET_TIME   = 20.0;
   localparam int  CHECK_CYCLES = 1000;
   localparam int  STAMPS       = 21;
 
@@ -59,6 +57,9 @@ module reset_x_top_tb;
     .scan_out    (scan_out)
   );
 
+  // Every flop with reset logic, right after each edge of its reset
+  reset_x_probes u_probes ();
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -97,9 +98,15 @@ module reset_x_top_tb;
   // resets are asserted. Runs with known data then read and write registers
   // and draw one small triangle, so that state which only traffic reaches
   // (credits, queue, handshakes) is seen as well. The model gives STAMPS
-  // coverage words for that triangle.
-  bit unknown_data;
-  bit unknown_control;
+  // coverage words for that triangle. With +stagger_ns=S the first S ns
+  // hold rst_n alone, or presetn alone where S is negative, with the other
+  // domain still unknown, so that a flop cleared by either reset shows each
+  // of its two resets on its own.
+  bit  unknown_data;
+  bit  unknown_control;
+  real reset_time;
+  real stagger;
+  real release_time;
   int transfers;
   int triangles;
   int failures;
@@ -116,11 +123,18 @@ module reset_x_top_tb;
   initial begin
     unknown_data    = $test$plusargs("unknown_data");
     unknown_control = $test$plusargs("unknown_control");
+    if (!$value$plusargs("reset_ns=%f", reset_time))
+      reset_time = 30.0;
+    if (!$value$plusargs("stagger_ns=%f", stagger))
+      stagger = 0.0;
+    release_time    = reset_time + (stagger < 0 ? -stagger : stagger);
     transfers       = 0;
     triangles       = 0;
     failures        = 0;
-    $display("reset: %s data inputs, %s control inputs in reset",
-             unknown_data ? "unknown" : "known", unknown_control ? "unknown" : "idle");
+    $display("reset: %s data inputs, %s control inputs in reset, both resets %0.1f ns, %s",
+             unknown_data ? "unknown" : "known", unknown_control ? "unknown" : "idle", reset_time,
+             stagger > 0 ? $sformatf("rst_n %0.1f ns earlier", stagger) :
+             stagger < 0 ? $sformatf("presetn %0.1f ns earlier", -stagger) : "together");
 
     if (unknown_data) begin
       tri_data   = 'x;
@@ -149,7 +163,15 @@ module reset_x_top_tb;
       apb_penable = 1'b0;
     end
 
-    #(RESET_TIME);
+    if (stagger > 0) begin
+      presetn = 1'b1;
+      #(stagger) presetn = 1'b0;
+    end else if (stagger < 0) begin
+      rst_n = 1'b1;
+      #(-stagger) rst_n = 1'b0;
+    end
+
+    #(reset_time);
     rst_n       = 1'b1;
     presetn     = 1'b1;
     tri_valid   = 1'b0;
@@ -239,7 +261,8 @@ module reset_x_top_tb;
     samples = 0;
     unknown = 0;
     words   = 0;
-    repeat (int'(RESET_TIME / CORE_PERIOD)) @(negedge clk);
+    #(CORE_PERIOD / 10);
+    repeat (int'($floor(release_time / CORE_PERIOD))) @(negedge clk);
     for (int n = 0; n < CHECK_CYCLES; n++) begin
       samples++;
       sample("tri_ready", tri_ready);
@@ -259,7 +282,10 @@ module reset_x_top_tb;
     $display("reset: %0d transfers, %0d failed, %0d triangles, %0d coverage words", transfers, failures,
              triangles, words);
     $display("reset: %0d samples after release, %0d unknown", samples, unknown);
+    $display("reset: %0d flops with reset logic, %0d checked at a reset edge, %0d checks, %0d wrong",
+             u_probes.FLOPS, u_probes.checked(), u_probes.checks, u_probes.wrong);
     if (unknown == 0 && failures == 0 && samples == CHECK_CYCLES
+        && u_probes.wrong == 0 && u_probes.checked() == u_probes.FLOPS
         && (unknown_data || (transfers == 8 && triangles == 1 && words == STAMPS)))
       $display("BENCH PASS");
     else
