@@ -78,7 +78,8 @@ export MACRO_ROWS_HALO_Y = 2
 # M5 straps and onto the top's own M5 straps in the band, strip and channels
 export PDN_TCL          = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL     = $(TOP_DIR)/bumps.tcl
-export TOP_M5_PITCH     = 5.4
+export TOP_M5_PITCH     = 2.7
+export TOP_STACK_ROWS   = 7
 export TOP_M8_PITCH     = 20.0
 export TOP_M8_WIDTH     = 1.6
 export TOP_BUMP_PITCH   = 50.0

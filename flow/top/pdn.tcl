@@ -33,10 +33,12 @@ add_pdn_stripe -grid top -layer M9 -width $::env(TOP_M8_WIDTH) -pitch [expr {$bu
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # V6 cuts of pdngen's arrays stand 34 nm apart, where the rule deck asks
-# for 45, so the stacks from M5 take a wider cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# for 45, so the stacks from M5 take a wider cut pitch. A full stack under
+# a 1.6 um strap has M6 pads taller than the 0.64 um that M6 allows and V7
+# rows beyond its M7 pad, so the stacks keep to TOP_STACK_ROWS rows.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(TOP_STACK_ROWS)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: stacks from their M5 straps to the mesh
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells rast_tile -halo 2.0
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(TOP_STACK_ROWS)
