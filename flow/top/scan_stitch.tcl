@@ -4,7 +4,8 @@
 # The top's chains take scan_in and scan_out from TOP_SCAN_FIRST on. Each
 # clock gets chains in proportion to its flops, so that no chain mixes
 # clocks. A synchronizer's second stage follows its first stage in the
-# chain, and no chain ends on a first stage.
+# chain, and no chain starts or ends on either stage. The band comes from
+# post_global_place.tcl as ::top_band.
 
 source $::env(FLOW_SCRIPTS)/scan.tcl
 
@@ -172,6 +173,82 @@ proc scan_ends {members second_of} {
   return $members
 }
 
+# ===========================================================================
+# Chain ends of clk
+# ===========================================================================
+
+# Flops in the channels between the right tiles hang on a deep branch of the
+# tree, up to 76 ps after the mean arrival of the port registers against a
+# window of 50 ps. Every clk chain therefore starts and ends on an ungated
+# flop of the logic band, the nearest one to where the chain would have
+# ended.
+set band [lrange $::top_band 0 3]
+
+proc scan_end_good {inst second_of band} {
+  if {![scan_end_free $inst $second_of]} {
+    return 0
+  }
+  if {![llength [[[$inst findITerm CLK] getNet] getBTerms]]} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  lassign $band x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc scan_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Chains with their ends replaced by good flops. A taken flop leaves its own
+# place, so no chain grows by more than two and the links stay short.
+proc scan_good_ends {chains second_of band} {
+  set good {}
+  foreach members $chains {
+    foreach inst $members {
+      if {[scan_end_good $inst $second_of $band]} {
+        lappend good $inst
+      }
+    }
+  }
+  set taken {}
+  set ends {}
+  foreach members $chains {
+    set pair {}
+    foreach end [list [lindex $members 0] [lindex $members end]] {
+      if {![dict exists $taken [$end getName]] && [scan_end_good $end $second_of $band]} {
+        set best $end
+      } else {
+        set best ""
+        foreach inst $good {
+          if {[dict exists $taken [$inst getName]]} {
+            continue
+          }
+          set distance [scan_distance $inst $end]
+          if {$best eq "" || $distance < $nearest} {
+            set best $inst
+            set nearest $distance
+          }
+        }
+        if {$best eq ""} {
+          error "scan: no ungated flop of the band is left for a chain end"
+        }
+      }
+      dict set taken [$best getName] 1
+      lappend pair $best
+    }
+    lappend ends $pair
+  }
+  set result {}
+  foreach members $chains pair $ends {
+    set inner [lmap inst $members {expr {[dict exists $taken [$inst getName]] ? [continue] : $inst}}]
+    lappend result [list [lindex $pair 0] {*}$inner [lindex $pair 1]]
+  }
+  return $result
+}
+
 foreach clock $clocks {
   set flops [dict get $flops_of $clock]
   set chains [dict get $chains_of $clock]
@@ -197,6 +274,7 @@ foreach clock $clocks {
     error "scan: $clock has [llength $ordered] flops in $chains chains, $length each"
   }
 
+  set split {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {min($start + $length, [llength $ordered]) - 1}]
@@ -206,19 +284,25 @@ foreach clock $clocks {
       incr end
     }
     set members [lrange $ordered $start $end]
-    if {![llength $members]} {
-      error "scan: chain [expr {$first + $chain}] of $clock is empty"
+    if {[llength $members] < 3} {
+      error "scan: chain [expr {$first + $chain}] of $clock holds [llength $members] flops"
     }
+    lappend split $members
+    set start [expr {$end + 1}]
+  }
+
+  # The pclk chain keeps its own flops at the ends, off the synchronizers
+  if {$clock eq "clk"} {
+    set split [scan_good_ends $split $second_of $band]
+  } else {
+    set split [lmap members $split {scan_ends $members $second_of}]
+  }
+
+  foreach members $split {
+    set index $first
     if {[llength $members] > $::env(SCAN_MAX_LENGTH)} {
-      error "scan: chain [expr {$first + $chain}] holds [llength $members] flops"
+      error "scan: chain $index holds [llength $members] flops"
     }
-
-    # The broadcast copies sit behind their groups' gates, up to 95 ps from
-    # the mean arrival, which is too far for a register on a port path. A
-    # chain starts and ends on another flop of its own where it has one.
-    set members [scan_ends $members $second_of]
-
-    set index [expr {$first + $chain}]
     set net [port_net $block "scan_in\[$index\]"]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_${index}_scan"]
@@ -230,8 +314,7 @@ foreach clock $clocks {
     }
     move_output_port $block "scan_out\[$index\]" $net
     puts "scan: chain $index on $clock holds [llength $members] flops"
-    set start [expr {$end + 1}]
+    incr first
   }
-  incr first $chains
 }
 puts "scan: [dict size $second_of] synchronizer pairs kept together"
