@@ -110,6 +110,23 @@ for {set round 1} {$round <= 4} {incr round} {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Hold cells at the band's edge drive up to 100 um into the clone regions
+  # and broke the slew limit at SS. Slew repair runs as a trial, because
+  # with room in the rows it also buffered against crosstalk (95,346
+  # buffers after global route); a trial that adds more than 500 cells is
+  # taken back.
+  set count_before [llength [$block getInsts]]
+  begin_trial
+  repair_design
+  set added [expr {[llength [$block getInsts]] - $count_before}]
+  if {$added > 500} {
+    end_trial -undo
+    puts "eco: round $round, slew repair taken back after $added cells"
+  } else {
+    end_trial -keep
+    puts "eco: round $round, slew repair added $added cells"
+  }
   detailed_placement
   check_placement -verbose
 

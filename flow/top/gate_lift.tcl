@@ -136,7 +136,12 @@ proc gate_lift {limit} {
       $iterm connect $upper
       estimate_parasitics -placement
       set raised [gate_lift_reach $sinks $mean]
-      if {$raised eq "" || abs($raised) >= abs($late)} {
+
+      # A gate whose enable comes from a port (the triangle queue's) lost
+      # up to 300 ps of setup on the enable by a lift, so a lift must leave
+      # the enable and the registers with setup slack
+      set setup [expr {min([gate_lift_slack $sinks max], [get_property [get_pins [$gate getName]/ENA] slack_max])}]
+      if {$raised eq "" || abs($raised) >= abs($late) || $setup < 0} {
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
@@ -200,5 +205,56 @@ proc gate_lift {limit} {
       }
     }
     puts [format "gate_lift: %s hold from %.1f to %.1f ps after %d more levels" [$gate getName] $start $hold $levels]
+  }
+}
+
+# Gates whose enable misses setup, as the triangle queue's from tri_valid,
+# go down their branch one buffer at a time while the enable gains and their
+# registers keep setup. Hold of the registers' port paths is left to the
+# repair, which pads the inputs.
+proc gate_lower {} {
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
+      continue
+    }
+    set enable [get_pins [$gate getName]/ENA]
+    set start [get_property $enable slack_max]
+    if {$start >= 0} {
+      continue
+    }
+    set sinks [gate_lift_sinks $gate]
+    set slack $start
+    set levels 0
+    set iterm [$gate findITerm CLK]
+    for {set step 0} {$step < 4 && $slack < 0} {incr step} {
+      set net [$iterm getNet]
+      set lower ""
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"
+            && [string match BUF* [[$inst getMaster] getName]]} {
+          set lower [[$inst findITerm Y] getNet]
+          break
+        }
+      }
+      if {$lower eq ""} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect $lower
+      estimate_parasitics -placement
+      set lowered [get_property $enable slack_max]
+      set setup [gate_lift_slack $sinks max]
+      if {$lowered <= $slack || $setup < 0} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set slack $lowered
+      incr levels
+    }
+    puts [format "gate_lift: %s enable setup from %.1f to %.1f ps after %d levels down" [$gate getName] $start $slack $levels]
   }
 }
