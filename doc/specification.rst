@@ -278,8 +278,62 @@ committed clip rectangle) goes from ``pclk`` to ``clk`` and counter snapshots
 go from ``clk`` to ``pclk``, each as a four-phase handshake whose data are held
 while the request is up. Both ends of both handshakes are cleared by either
 reset, so that no handshake waits on a domain in reset. The reset behaviour at
-the ports and the minimum reset length are given in the interface
-specification.
+the ports is given in the interface specification, and the minimum length of
+each reset is derived below.
+
+Minimum reset length
+--------------------
+
+A reset must be held until every register that it clears has seen it, in its
+own domain and in the other one. Each synchronizer adds edges of its clock on
+the way in and the same number on the way out, so a reset that reaches a
+register is also held there for about its length at the pin. What sets the
+minimum is therefore the slowest path by which the reset is seen at all. The
+first synchronizer flop may miss an edge that falls within its setup and hold
+window of the pin change, so one edge of the receiving clock is counted as
+lost each time a reset is sampled. The following table gives each path, with
+``Tc`` the ``clk`` period (1 ns) and ``Tp`` the ``pclk`` period (5 ns).
+
+=========== =========================================== ================================== =========
+Reset       Path that must see the reset                Edges of the receiving clock       Length
+=========== =========================================== ================================== =========
+``rst_n``   every core register, and the lanes through  one lost, one seen                 > Tc
+            the broadcast tile reset register
+``rst_n``   ``tri_ready`` and ``cov_valid`` at their    one lost, two in the synchronizer, > 3 Tc
+            reset value before the pin is released      one in the port register
+``rst_n``   the ``pclk`` ends of both handshakes,       the core reset, up to Tc shorter   > Tp + Tc
+            STATUS bit 1 and the abort of a counter     than the pin's, spans a clean
+            read                                        ``pclk`` edge
+``presetn`` every APB register                          one lost, one seen                 > Tp
+``presetn`` ``apb_pready`` and ``apb_pslverr`` at their one lost, two in the synchronizer, > 3 Tp
+            reset value before the pin is released      one in the port register
+``presetn`` the ``clk`` ends of both handshakes         the APB reset, up to Tp shorter    > Tp + Tc
+                                                        than the pin's, spans a clean
+                                                        ``clk`` edge
+=========== =========================================== ================================== =========
+
+The handshakes need no more than this. Either end can be cleared at any point
+of a transfer, and the ``pclk`` end then sends the configuration again once
+both domains are out of reset. The synchronizers of the handshakes' own
+signals carry no reset. After power-up they hold known values once the ``clk``
+ends have been cleared, about 4 Tc after the resets are asserted together,
+which is long before the APB side leaves reset.
+
+The paths above need more than 6 ns for ``rst_n`` and more than 15 ns for
+``presetn``. The minimum adds two ``pclk`` periods to each, so that a slow or
+jittering ``pclk`` still leaves an edge in reserve, and is rounded up to whole
+``pclk`` periods, as the following table gives. When both resets are asserted
+together, each is held for its own minimum.
+
+=========== ========= ============ =============
+Reset       Needed    Minimum      In scan shift
+=========== ========= ============ =============
+``rst_n``   > Tp + Tc 4 Tp (20 ns) 40 ns
+``presetn`` > 3 Tp    6 Tp (30 ns) 60 ns
+=========== ========= ============ =============
+
+Scan shift runs both clocks at 10 ns, so the same numbers of periods give
+the lengths in the last column.
 
 Physical design
 ===============
@@ -395,6 +449,33 @@ flops (181 in the first placement). ``SDFH`` has only an inverted output, so
 the chains invert at every flop. Timing repair may use SLVT cells, which are
 held to 32% of the cells at each level.
 
+The top's own 48 chains (256 to 303) are stitched in the same way after the
+broadcast copies are made. Each clock gets chains in proportion to its flops,
+so that no chain mixes clocks, and the last chain holds the flops of
+``pclk``. A synchronizer's second stage follows its first stage, and no chain
+starts or ends on either stage.
+
+The scan ports are timed from the mean clock arrival of the port registers,
+and every register on a port path must lie within 50 ps of that mean at
+every corner. In the sign-off of run ``rast_top_rebuild`` two chain ends in
+the channel between the tiles of group C came 75.7 ps after it at SS, on a
+deep branch of the tree. Every chain of ``clk`` therefore starts and ends on
+an ungated flop that lies in the logic band. Where the location order gives
+a chain another end, the nearest such flop is taken out of its own chain, so
+a chain can hold up to two flops more than the others. The coverage output
+registers that global placement leaves outside the band and strip are moved
+to the nearest place in them to their pins before the chains are stitched,
+since in the channels of group C the tree clocked them up to 90 ps after the
+mean. The following table gives the rules for the chain ends.
+
+=========== ======================================================= ========
+Chains      First and last flop                                     Length
+=========== ======================================================= ========
+0 - 255     tile chains, inside each tile                           250 max
+256 - 302   ``clk``, ungated, in the logic band, not a copy         250 max
+303         ``pclk``, the chain's own flops                         250 max
+=========== ======================================================= ========
+
 Top floorplan
 -------------
 
@@ -454,13 +535,14 @@ scan_en and the top's chains       bottom edge beside the band
 Top power grid
 --------------
 
-The top level has M1 and M2 rails in its rows, M5 straps every 5.4 um per
-rail in the band, the strip and the channels, M8 straps 1.6 um wide at
-20 um per rail and M9 straps 1.6 um wide at 6.25 um per rail. Via stacks join
-M8 to the tiles' M5 straps wherever they cross. The supply enters through
-flip-chip bumps on M9, 16 um pads on a 50 um pitch per rail, staggered with
-the other rail. Every M9 strap under a pad is a source point of the IR
-analysis, so that the analysis sees the width of the pad.
+The top level has M1 and M2 rails in its rows, M5 straps 0.12 um wide every
+2.7 um per rail in the band, the strip and the channels, M8 straps 1.6 um
+wide at 20 um per rail and M9 straps 1.6 um wide at 6.25 um per rail. Via
+stacks join M8 to the tiles' M5 straps and to the top's own M5 straps
+wherever they cross. The supply enters through flip-chip bumps on M9, 16 um
+pads on a 50 um pitch per rail, staggered with the other rail. Every M9
+strap under a pad is a source point of the IR analysis, so that the
+analysis sees the width of the pad.
 
 The static IR limit of 2% per rail is shared out between the levels, because
 their drops add: 0.5% inside the tile and 1.5% in the top. The tile's own
@@ -470,9 +552,69 @@ share.
 
 On the sustained workload of the top testbench the block draws 158.7 mW at
 1.0 GHz (sign-off power check, run ``rast_top_rebuild``), which is 0.93 W/mm2
-over the L of 0.171 mm2. At that power the top's static drop reads 2.01% on
-VDD and 2.42% on VSS, over its 1.5% share, so the grid of the top is not yet
-sufficient (see ``signoff/pending``).
+over the L of 0.171 mm2. The following table splits that power by region.
+The clone regions are counted with the channel crossing and 25 um of each
+arm.
+
+==================================  ==========  ============
+Region                              Power (mW)  Current (mA)
+==================================  ==========  ============
+Tiles, 16 at 8.93 mW                142.9       204.2
+Logic band                          6.58        9.4
+Channels outside the clone regions  6.11        8.7
+Clone regions, 4                    2.36        3.4
+Coverage strip                      0.74        1.1
+==================================  ==========  ============
+
+The tiles draw nine tenths of the current, but each tile takes it through
+stacks on all of its M5 straps, and the mesh of M8 and M9 above them drops
+less than 0.5 mV. The top's own cells are fed through their rails and the
+M5 straps, and the worst of them sit in the channel rows, which are about
+6 um wide between the tile halos and hold the broadcast copies, their clock
+trees and hold buffers. A rail fed at one end drops with the square of its
+length, and at a 5.4 um pitch a channel row holds a single strap of each
+net, so a cell at its far end could be 4.8 um from its strap.
+
+The top's share of 10.5 mV (1.5% of 0.7 V) is allotted to the parts of the
+path as the following table gives. The drop of each part is the change in
+the worst drop when that part is given no resistance, by an analysis of the
+routed top of run ``rast_top_rebuild`` with the bump points as sources and
+each instance at its power from the sign-off power check (run
+``rast_top_grid``, see its record). The parts do not add up exactly to the
+total.
+
+==========================  =======  ==================  ==================
+Part of the path (mV)       Allowed  Pitch 5.4, VDD/VSS  Pitch 2.7, VDD/VSS
+==========================  =======  ==================  ==================
+M1 and M2 rails             2.0      5.2 / 5.5           1.9 / 0.8
+M5 straps                   5.0      3.0 / 8.0           3.5 / 4.6
+Vias and pads, M1 to M8     3.0      4.5 / 3.7           2.9 / 2.2
+M8, M9 and the bumps        0.5      0.4 / 0.4           0.4 / 0.3
+Worst cell                  10.5     15.3 / 17.4         7.8 / 7.8
+==========================  =======  ==================  ==================
+
+The rails set the M5 pitch. With 5.5 mV at 4.6 um, a 2.0 mV share allows
+``4.6 * sqrt(2.0 / 5.5) = 2.8 um`` from a cell to its strap, which the pitch
+of 2.7 um per rail gives, the same as the tile's. Every channel row then
+holds two straps of each net. The M5 straps between stacks are fixed by the
+M8 pitch, which also sets the tile's feed phases and stays at 20 um. With
+twice the straps each carries half the current, so the M5 part halves. The
+straps keep their width of 0.12 um, because the channels are where the
+router reaches the tiles' M5 pins. M6 and M7 carry no straps, since global
+routing already reads its only overflow on those two layers.
+
+Each stack from M5 to M8 holds 7 rows of cuts at a 0.078 um pitch in the
+middle of the M8 strap (``TOP_STACK_ROWS``). Its M6 and M7 pads are then
+0.522 um tall, within the 0.64 um that M6 allows across its direction
+(rule M6.W.2), and the V6 and V7 rows coincide, so that every V7 cut has
+11 nm of M7 beyond both of its ends (rule V7.M7.EN.1). Full stacks of 20
+rows had pads 1.536 um tall and V7 rows that overran the M7 pad. The
+stacks land on the tiles' straps at the same heights as before, so the
+tile's feed phases are unchanged.
+
+With this grid the top's static drop reads 1.18% on VDD and 0.93% on VSS
+by the router's analysis with the tiles at their power, and sign-off's
+DRC finds no marker of either rule (run ``rast_top_grid``).
 
 Broadcast cloning
 -----------------
