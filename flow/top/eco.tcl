@@ -112,21 +112,43 @@ for {set round 1} {$round <= 4} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # Hold cells at the band's edge drive up to 100 um into the clone regions
-  # and broke the slew limit at SS. Slew repair runs as a trial, because
-  # with room in the rows it also buffered against crosstalk (95,346
-  # buffers after global route); a trial that adds more than 500 cells is
-  # taken back.
+  # and broke the slew limit at SS. With room in the rows the slew repair
+  # also buffers against crosstalk (over 5,000 cells a round in run
+  # rast_top_int3), so it runs with every other net held, as a trial that is
+  # taken back if it adds more than 500 cells.
+  set violating {}
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net ne ""} {
+        dict set violating [get_full_name $net] 1
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]
+        && ![dict exists $violating [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   set count_before [llength [$block getInsts]]
   begin_trial
   repair_design
   set added [expr {[llength [$block getInsts]] - $count_before}]
   if {$added > 500} {
     end_trial -undo
-    puts "eco: round $round, slew repair taken back after $added cells"
+    puts "eco: round $round, slew repair on [dict size $violating] nets taken back after $added cells"
   } else {
     end_trial -keep
-    puts "eco: round $round, slew repair added $added cells"
+    puts "eco: round $round, slew repair on [dict size $violating] nets added $added cells"
   }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
   detailed_placement
   check_placement -verbose
 

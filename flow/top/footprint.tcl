@@ -22,11 +22,10 @@ if {[llength $unplaced]} {
 # The notch is an obstruction on every layer, drawn from the notch edges on,
 # and the coverage and credit pins end on those edges. The router counts
 # each pin end against the obstruction as a short and an end-of-line
-# spacing, so on the pin layers the obstruction leaves a strip along the
-# pins. The obstruction counts as wide metal, which asks 72 nm of spacing:
-# a strip of 48 nm left 154 spacing markers, so it is 96 nm.
+# spacing, so on the pin layers the obstruction leaves a strip of one track
+# pitch along the pins.
 set block [ord::get_db_block]
-set clear [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
+set clear [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
 foreach obstruction [$block getObstructions] {
   set box   [$obstruction getBBox]
   set layer [$box getTechLayer]
