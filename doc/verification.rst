@@ -14,7 +14,9 @@ table gives each testbench and what it compares.
 Testbench                Checks
 ======================== ==================================================================
 ``tests/test_model.py``  model against double precision, span computation against the
-                         stamp test, packing, table accuracy, review cases RC-1, RC-2, RC-5
+                         stamp test, stamp set and walk order of clipped corner slivers
+                         against a test of all 16 pixel centres, packing, table accuracy,
+                         review cases RC-1, RC-2, RC-5
 ``tb_datapath``          setup, traverser and issue: every stamp and broadcast word in
                          order, one stamp per cycle on streams of 8-stamp hulls
 ``tb_apb_cdc``           register map, handshakes, 960 resets across transfers
@@ -23,7 +25,7 @@ Testbench                Checks
 ``tb_collector``
 ``rast_tile_tb``         the lane against 1,904 model stamps over all 16 straps, latency 17
                          for every stamp with coverage
-``rast_top_tb``          11 runs: every coverage word in order, latency 22 for every paced
+``rast_top_tb``          12 runs: every coverage word in order, latency 22 for every paced
                          stamp, throughput, credits, APB, resets at their minimum length,
                          clip changes
 ======================== ==================================================================
@@ -76,6 +78,32 @@ The measurement was seen to fail. With one register added behind the lane's
 output (a copy of ``rast_tile.sv``), the tile bench timed 12,889 stamps at 18
 cycles and failed, and with one added behind the collector's output the top's
 latency run timed 209 stamps at 23 cycles and failed.
+
+Throughput
+==========
+
+Two runs of the top testbench measure throughput with prompt credits, from
+the first coverage word of the stream to its last, and fail below 16 pixels
+per cycle. The run ``test=workload`` streams unclipped hulls, slivers and
+hulls cut by a narrow clip band. The run ``test=clip_hulls`` streams 96 long
+slivers that each cross one corner of the clip rectangle (1024, 1024) to
+(3071, 3071), with 8 to 40 non-empty stamps and a clipped box of at least
+eight times as many stamps, half of them walked by rows and half by columns.
+The following table gives the figures in RTL.
+
+============================== ======================= ========================= =============
+Run                            Traverser               Stamps in cycles          px_per_cycle
+============================== ======================= ========================= =============
+``test=workload``              committed               8,891 in 8,891            16.000
+``test=clip_hulls``            committed               2,654 in 3,972            10.691
+``test=clip_hulls``            line skip (not merged)  2,654 in 2,654            16.000
+============================== ======================= ========================= =============
+
+The figures come from run ``h_trav/sim`` in the simulator and agree with
+the sign-off bench's Verilator build. The run ``test=clip_hulls`` fails on
+the committed traverser and gives the same figure on both netlists (section
+on latency). The line skip of the last row is described in the run record
+``rast_top_clip_hulls``.
 
 Netlist checks
 ==============

@@ -167,6 +167,53 @@ def test_clip_band_first_stamp():
     assert min(sx for sx, _ in found) >= 500
 
 
+def pixel_stamps(state, config):
+    # Stamps with a pixel centre on the inside of every edge, each edge tried
+    # on all 16 centres, in walk order from the box's own shape
+    xs = [v[0] for v in state["triangle"]["vertices"]]
+    ys = [v[1] for v in state["triangle"]["vertices"]]
+    x_lo = max(-((8 - min(xs)) // 16), config["clip_xmin"]) // 4
+    x_hi = min((max(xs) - 8) // 16, config["clip_xmax"]) // 4
+    y_lo = max(-((8 - min(ys)) // 16), config["clip_ymin"]) // 4
+    y_hi = min((max(ys) - 8) // 16, config["clip_ymax"]) // 4
+    rows = x_hi - x_lo >= y_hi - y_lo
+    found = []
+    for sx in range(x_lo, x_hi + 1):
+        for sy in range(y_lo, y_hi + 1):
+            centres = [(64 * sx + 16 * (i % 4) + 8, 64 * sy + 16 * (i // 4) + 8) for i in range(16)]
+            if all(any(a * x + b * y + c >= 0 for x, y in centres) for a, b, c in state["edges"]):
+                found.append((sx, sy))
+    found.sort(key=lambda stamp: (stamp[1], stamp[0]) if rows else stamp)
+    return (x_lo, x_hi, y_lo, y_hi), found
+
+
+@pytest.mark.parametrize("points, rows, first_line", [
+    # Across the lower right corner, walked by rows: the leading lines are empty
+    ([(2712, 3200), (3392, 2928), (3059, 3071)], True, 764),
+    # Across the upper left corner, walked by columns: the trailing lines are empty
+    ([(1132, 704), (928, 1384), (1034, 1045)], False, 256),
+])
+def test_clipped_corner_sliver(points, rows, first_line):
+    config = enabled(clip_xmin=1024, clip_xmax=3071, clip_ymin=1024, clip_ymax=3071)
+    state = model.setup(quadratic(points), config)
+    box, expected = pixel_stamps(state, config)
+    found = model.stamps(state)
+    assert state["box"] == box
+    assert state["rows"] == rows
+    assert found == expected
+    assert brute_force_spans(state) == found
+
+    # The clipped box holds many times the stamps, and its non-empty lines
+    # sit at one end of it
+    x_lo, x_hi, y_lo, y_hi = box
+    assert 8 <= len(found) <= 40
+    assert (x_hi - x_lo + 1) * (y_hi - y_lo + 1) >= 50 * len(found)
+    lines = sorted({sy if rows else sx for sx, sy in found})
+    assert lines[0] == first_line
+    assert lines == list(range(lines[0], lines[-1] + 1))
+    assert len(lines) <= 6
+
+
 def test_discarded_triangles():
     triangle = quadratic([(10, 10), (20, 20), (30, 30)])
     assert model.setup(triangle, enabled()) is None
