@@ -115,8 +115,10 @@ for {set round 1} {$round <= 4} {incr round} {
   # and broke the slew limit at SS. With room in the rows the slew repair
   # also buffers against crosstalk (over 5,000 cells a round in run
   # rast_top_int3), so it runs with every other net held, as a trial that is
-  # taken back if it adds more than 500 cells.
+  # taken back if it adds more than 500 cells. It aims at 290 ps, since
+  # sign-off read one pin at 321 ps that this session saw within 320.
   set violating {}
+  set_max_transition 290 [current_design]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   foreach line [split $text \n] {
     if {[regexp {^(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
