@@ -51,11 +51,11 @@ the bounding rectangle. The derivation of these sizes from the tile pitch
 and the logic band is given in the block specification, section Top
 floorplan.
 
-Note that the abstract LEF of the hand-off (section 9) describes the block as
-its bounding rectangle and obstructs that rectangle on every layer from M1 to
-M9, the notch included. A chip floorplan that places the blend unit in the
-notch must take the outline from the DEF or the GDS, or cut the obstruction
-at the notch, until the LEF carries the L.
+The abstract LEF of the hand-off (section 9) keeps the bounding rectangle as
+its size and obstructs only the L on every layer from M1 to M9. The
+obstructions are redrawn from the routed DEF by ``scripts/lef_outline.py``
+when ``make handoff`` writes the view, so the notch is free for the blend
+unit's cells and wires.
 
 The tiles stand in four groups of 2 x 2, each turned so that the pin corner
 of every tile faces the channel crossing at the group's centre, where the
@@ -196,11 +196,12 @@ domain and in the other domain, and every flop of the block then uses a
 synchronous reset. Either reset may be asserted alone or with the other, in
 any cycle.
 
-Each reset must be asserted for at least 4 cycles of the slower running
-clock, which is 20 ns in functional operation and 40 ns in scan shift, as
-the interface specification gives in its section Resets. That section also
-gives the entry and exit cycles and the state of the outputs during reset,
-and any revised minimum will be given there.
+``rst_n`` must be asserted for at least 20 ns (4 ``pclk`` periods) and
+``presetn`` for at least 30 ns (6 ``pclk`` periods), 40 ns and 60 ns in scan
+shift. The block specification derives these minima, with two ``pclk``
+periods in reserve, in its section on the minimum reset length, and the
+interface specification gives the entry and exit cycles and the state of
+the outputs during reset.
 
 The constraints bound the path from each reset pin to its synchronizers by
 one ``clk`` period (1.0 ns) and remove its hold check. At SS the reset paths
