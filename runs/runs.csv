@@ -27,3 +27,11 @@ rast_top_rebuild,rast_top,clock tree,-0.0660,-0.153,-0.0114,,,,f64bd33
 rast_top_rebuild,rast_top,global route,-0.0672,-2.539,-0.0398,923,,,b0d814d (no repair after global route)
 rast_top_rebuild,rast_top,detailed route,-0.0111,-0.103,-0.0479,,300,,b0d814d (extracted in the ECO stage before repair)
 rast_top_rebuild,rast_top,final,-0.0069,-0.033,-0.0029,,300,132853.6,b0d814d
+rast_top_s3,rast_top,placement,-0.1947,-7.628,0.0345,,,131713.6,b5d697f (band one step narrower; right channels open)
+rast_top_s3,rast_top,final,-0.0381,-0.232,0.0080,,300,,b5d697f with OpenROAD extraction in the ECO
+rast_top_int3,rast_top,placement,0.0388,0,0.0094,,,131857.1,8959eb8
+rast_top_int3,rast_top,clock tree,-0.0682,-0.080,-0.0087,,,,8959eb8
+rast_top_int3,rast_top,global route,-0.0311,-0.048,-0.0389,538,,,8959eb8
+rast_top_int3,rast_top,final,0.0047,0,0.0081,,154,132946.0,8959eb8
+rast_top_int4,rast_top,ECO round 3,-0.0408,-0.078,0.0080,,0,,8959eb8 with a 96 nm notch strip; stopped in the ECO
+rast_top_int5,rast_top,final,0.0047,0,0.0081,,154,,edc394f (int3 from detailed route, ECO slew aim 290 ps)

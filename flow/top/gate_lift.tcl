@@ -209,11 +209,21 @@ proc gate_lift {limit} {
 }
 
 # Gates whose enable misses setup, as the triangle queue's from tri_valid,
-# go down their branch one buffer at a time while the enable gains and their
-# registers keep setup. Hold of the registers' port paths is left to the
-# repair, which pads the inputs.
-proc gate_lower {} {
+# go down their branch one buffer at a time while the enable gains, their
+# registers keep setup and come no later than reach_limit after the mean at
+# FF (port registers must lie within 50 ps of it). Hold of the registers'
+# port paths is left to the repair, which pads the inputs.
+proc gate_lower {reach_limit} {
   set block [ord::get_db_block]
+
+  # The gated registers of a port must stay within the port skew window
+  set all {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend all "[$inst getName]/CLK"
+    }
+  }
+  set mean [gate_lift_mean $all]
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
       continue
@@ -246,7 +256,8 @@ proc gate_lower {} {
       estimate_parasitics -placement
       set lowered [get_property $enable slack_max]
       set setup [gate_lift_slack $sinks max]
-      if {$lowered <= $slack || $setup < 0} {
+      set reach [gate_lift_reach $sinks $mean]
+      if {$lowered <= $slack || $setup < 0 || $reach eq "" || $reach > $reach_limit} {
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
