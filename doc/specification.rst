@@ -224,6 +224,17 @@ entries. Empty lines produce no
 span, and the span engine moves to the next triangle without a gap cycle. A hull whose first stamps lie far from its
 top vertex, for example beyond a clip edge, costs no search cycles.
 
+Empty lines at the ends of a box are skipped. The best stamp test of an edge
+on line ``l`` of the walk is a linear function of ``l``, its line margin, so an
+edge whose margin rises along the walk empties every line before some line,
+and one whose margin falls empties every line after one. The engine keeps
+each edge's margin at the lines on either side of its next pair. In each
+cycle it tests strides of 2, 4, up to 512 lines against the rising edges and
+moves by the widest stride whose last line is still empty, and it ends the
+box at the first line that a falling edge empties. A sliver that crosses a
+corner of the clip rectangle then costs a few cycles for its leading empty
+lines and none for its trailing ones.
+
 Issue
 -----
 
@@ -232,12 +243,10 @@ next span and to the next triangle without a bubble. When a span is loaded,
 the constants of its slot (gradients, plane and edge start values, box and
 clip masks) are registered in the issue unit, so that the stamp's origin
 products start from registers. It issues only while a
-credit is free. Because the span engine runs at two lines per cycle and a
-line of a walked hull holds at least one stamp except near the ends, one
-stamp per cycle is sustained on every stream of hulls with eight or more
-non-empty stamps. A hull cut by the clip rectangle so that its clipped box is
-much larger than its clipped area can cost empty lines. This case is not
-covered by the throughput guarantee.
+credit is free. Because the span engine runs at two lines per cycle, a
+line of a walked hull holds at least one stamp except near the ends, and
+empty end lines are skipped, one stamp per cycle is sustained on every
+stream of hulls with eight or more non-empty stamps, clipped or not.
 
 Pipeline and latency
 ====================
@@ -486,9 +495,14 @@ the coverage strip. The notch, ``x >= 2p + e`` and ``y >= 2p``, is then
 exactly one third of the rectangle and is left to the blend unit. The die is
 the L polygon itself, so no cell, wire or pin of the block lies in the notch.
 ``flow/floorplan/rast_floorplan.py`` derives every coordinate from the tile
-size and the top's cell area, with the band and strip at 45% utilization, and
-asserts the notch, the channel widths and the pin sides. At 55% the band
-left too little room, and the placer moved a span divider into a channel
+size and the top's cell area, with the band and strip planned at 50%
+utilization of the synthesized cell area, and asserts the notch, the
+channel widths and the pin sides. The outline width was frozen at
+656.928 um when the die area became a limit, so the band keeps 72.288 um
+as long as the logic fits at that utilization. The traverser's line skip
+raised the top's synthesized cell area from 7,527 to 8,378 um2, which fills
+band and strip to 49% (44% before). At 55%, with the right groups'
+channels still open, the placer moved a span divider into a channel
 between the right tiles. Global placement is kept out of the left groups'
 channels beyond the clone regions and out of the channel between the two
 left groups, so that the triangle queue stays near the band with room for

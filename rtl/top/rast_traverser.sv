@@ -27,6 +27,7 @@ module rast_traverser #(
   localparam int SLOT_BITS  = 594;
   localparam int SLOT_INDEX = 2;
   localparam int FIFO_INDEX = $clog2(FIFO_DEPTH);
+  localparam int STRIDES    = 9;
 
   // The span queue pointers wrap by overflow, so FIFO_DEPTH is a power of two
 
@@ -53,6 +54,8 @@ module rast_traverser #(
   logic signed [16:0]           load_step [3];
   logic signed [29:0]           load_na [3];
   logic signed [29:0]           load_nb [3];
+  logic signed [31:0]           load_lead [3];
+  logic signed [31:0]           load_tail [3];
 
   assign load_fields = slot_data[load_slot*SLOT_BITS +: SLOT_BITS];
   assign load_walk   = load_fields[0];
@@ -78,7 +81,18 @@ module rast_traverser #(
     assign load_step[j]  = (load_alpha[j] > 17'sd0) ? -load_beta[j] : load_beta[j];
     assign load_na[j]    = (load_alpha[j] > 17'sd0) ? 30'(load_alpha[j]) + ~k_scaled : k_scaled;
     assign load_nb[j]    = load_na[j] + 30'(load_step[j]);
+    assign load_lead[j]  = 32'(k_scaled) - 32'(load_beta[j]);
+    assign load_tail[j]  = 32'(k_scaled) + (32'(load_beta[j]) <<< 1);
   end
+
+  // Line margins. Edge j leaves line l empty when
+  // m_j(l) = floor(K/64) + max(alpha,0)*run_max + beta*l is negative, since no
+  // stamp of the box on that line then passes it. m_j is linear in l, so an
+  // edge with beta > 0 empties every line before some line and one with
+  // beta <= 0 every line after one. The engine keeps m_j at the line before
+  // its next pair (lead) and at the line after it (tail). The product term
+  // is added in the first cycle after the load, which launches lines 0 and 1
+  // as before, so no latency is added.
 
   // ===========================================================================
   // Line engine, two lines per cycle
@@ -94,6 +108,18 @@ module rast_traverser #(
   logic signed [16:0]           engine_step [3];
   logic signed [29:0]           engine_na [3];
   logic signed [29:0]           engine_nb [3];
+  logic signed [16:0]           engine_beta [3];
+  logic signed [31:0]           engine_lead [3];
+  logic signed [31:0]           engine_tail [3];
+  logic                         engine_fresh;
+  logic        [10:0]           lines_left;
+  logic signed [31:0]           margin_product [3];
+  logic        [STRIDES:1]      stride_clear;
+  logic        [STRIDES:1]      stride_fits;
+  logic        [STRIDES:1]      stride_take;
+  logic                         tail_empty;
+  logic                         skip;
+  logic        [STRIDES:1]      advance;
   logic        [SLOT_INDEX:0]   slots_ready;
   logic        [FIFO_INDEX+1:0] fifo_credit;
   logic                         launch;
@@ -103,16 +129,55 @@ module rast_traverser #(
   logic                         clk_engine;
 
   assign launch      = engine_active & (fifo_credit >= (FIFO_INDEX+2)'(2));
-  assign last_pair   = ({1'b0, engine_line} + 11'd1) >= {1'b0, engine_line_max};
+  assign last_pair   = (({1'b0, engine_line} + 11'd1) >= {1'b0, engine_line_max}) | tail_empty;
   assign second_line = engine_line < engine_line_max;
   assign load_next   = (~engine_active | (launch & last_pair)) & (slots_ready != '0);
+
+  // Empty lines
+  assign lines_left = {1'b0, engine_line_max} - {1'b0, engine_line};
+
+  always_comb begin
+    tail_empty = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      if (engine_beta[j] <= 17'sd0 && engine_tail[j] < 32'sd0) begin
+        tail_empty = ~engine_fresh;
+      end
+    end
+  end
+
+  // A stride of 2^k lines is skipped when one edge with beta > 0 empties its
+  // last line and at least one line of the box follows it
+  for (genvar k = 1; k <= STRIDES; k++) begin : g_stride
+    logic [2:0] clear;
+
+    for (genvar j = 0; j < 3; j++) begin : g_edge
+      assign clear[j] = (engine_beta[j] > 17'sd0) & ((engine_lead[j] + (32'(engine_beta[j]) <<< k)) < 32'sd0);
+    end
+
+    assign stride_clear[k] = |clear;
+    assign stride_fits[k]  = lines_left >= 11'(1 << k);
+    assign stride_take[k]  = stride_clear[k] & stride_fits[k];
+  end
+
+  // The widest stride wins; a pair may go to the dividers in the same cycle
+  assign skip = engine_active & ~engine_fresh & ~tail_empty & stride_take[1];
+
+  for (genvar k = 1; k <= STRIDES; k++) begin : g_advance
+    if (k == STRIDES) begin : g_widest
+      assign advance[k] = skip & stride_take[k];
+    end else begin : g_narrower
+      assign advance[k] = skip & stride_take[k] & ~stride_take[k+1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_active <= 1'b0;
+      engine_fresh  <= 1'b0;
       load_slot     <= '0;
       slots_ready   <= '0;
     end else begin
+      engine_fresh <= load_next;
       if (load_next) begin
         engine_active <= 1'b1;
         load_slot     <= (load_slot == SLOT_INDEX'(SLOTS - 1)) ? '0 : load_slot + 1'b1;
@@ -125,10 +190,31 @@ module rast_traverser #(
 
   rast_clock_gate u_gate_engine (
     .clk         (clk),
-    .enable      (load_next | launch),
+    .enable      (load_next | launch | skip | engine_fresh),
     .test_enable (scan_en),
     .gated_clk   (clk_engine)
   );
+
+  // A lower bound edge reaches its best stamp at run_max
+  for (genvar j = 0; j < 3; j++) begin : g_margin
+    assign margin_product[j] = (engine_fresh && engine_alpha[j] > 17'sd0)
+                             ? 32'(engine_alpha[j][15:0] * engine_run_max) : 32'sd0;
+  end
+
+  logic [9:0] line_advance;
+  logic [5:0] step_shift;
+
+  // Lines moved this cycle: a stride, a launched pair, or none
+  always_comb begin
+    line_advance = launch ? 10'd2 : 10'd0;
+    step_shift   = launch ? 6'd1 : 6'd0;
+    for (int k = 1; k <= STRIDES; k++) begin
+      if (advance[k]) begin
+        line_advance = 10'(1 << k);
+        step_shift   = 6'(k);
+      end
+    end
+  end
 
   always_ff @(posedge clk_engine) begin
     if (load_next) begin
@@ -141,11 +227,18 @@ module rast_traverser #(
       engine_step     <= load_step;
       engine_na       <= load_na;
       engine_nb       <= load_nb;
+      engine_beta     <= load_beta;
+      engine_lead     <= load_lead;
+      engine_tail     <= load_tail;
     end else begin
-      engine_line <= engine_line + 10'd2;
+      engine_line <= engine_line + line_advance;
       for (int j = 0; j < 3; j++) begin
-        engine_na[j] <= engine_na[j] + (30'(engine_step[j]) <<< 1);
-        engine_nb[j] <= engine_nb[j] + (30'(engine_step[j]) <<< 1);
+        engine_na[j]   <= engine_na[j] + (line_advance == '0 ? 30'sd0 : 30'(engine_step[j]) <<< step_shift);
+        engine_nb[j]   <= engine_nb[j] + (line_advance == '0 ? 30'sd0 : 30'(engine_step[j]) <<< step_shift);
+        engine_lead[j] <= engine_lead[j] + margin_product[j]
+                        + (line_advance == '0 ? 32'sd0 : 32'(engine_beta[j]) <<< step_shift);
+        engine_tail[j] <= engine_tail[j] + margin_product[j]
+                        + (line_advance == '0 ? 32'sd0 : 32'(engine_beta[j]) <<< step_shift);
       end
     end
   end
