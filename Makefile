@@ -453,11 +453,12 @@ $(TOP_ROUTED)/drc.txt: $(TOP_GRT)/summary.txt
 TOP_ECO        := $(TOP_BUILD)/eco
 TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+TOP_CLOCK_DELAY_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) setup 10 hold 8)
+	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
@@ -465,7 +466,8 @@ $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	ECO_SPEF=$(TOP_ECO)/rast_top.spef ECO_DRC=$(TOP_ECO)/drc.rpt ECO_LEFS="$(TOP_LEFS)" SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" \
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
-	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 TOP_FLOW_DIR=flow/top \
+	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 \
+	TILE_CLOCK_DELAY_CELLS="$(TOP_CLOCK_DELAY_CELLS)" TOP_FLOW_DIR=flow/top \
 	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb
 	grep '^eco:' $(TOP_ECO)/eco.log > $@
@@ -573,7 +575,10 @@ ci: model-check units rtl-check bench mutants tile-place tile-early top-early eq
 # Both levels are built to GDS and their hand-off views, the project's own
 # netlist checks and flat timing run on the final netlists, and then the
 # sign-off command runs whole on each level. Every step runs even after one
-# has failed, and the target fails if any did.
+# has failed, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff: tile-final tile-abstract top-final
 	status=0; \
 	$(MAKE) --no-print-directory top-tile-clock || status=1; \
@@ -581,6 +586,6 @@ signoff: tile-final tile-abstract top-final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	signoff run signoff/rast_tile.toml || status=1; \
-	signoff run signoff/rast_top.toml || status=1; \
+	signoff run signoff/rast_tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rast_top.toml $(SIGNOFF_ARGS) || status=1; \
 	test $$status -eq 0

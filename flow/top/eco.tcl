@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 # Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, ECO_LEFS, SLOW_LIBS,
 # FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW
-# and TOP_FLOW_DIR for the tile clock trim.
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW,
+# TILE_CLOCK_DELAY_CELLS and TOP_FLOW_DIR for the tile clock trim.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -69,21 +69,25 @@ proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-# Each round moves the late tile pins up, repairs setup and hold, routes the
-# touched nets again and extracts. Pins move in the first three rounds only,
-# so that a last round can win back what their moves cost. Rounds end once
-# no tile is late and timing is met.
+# Each round moves the late tile pins up and gives the early ones a delay
+# buffer, repairs setup and hold, routes the touched nets again and
+# extracts. Pins change in the first three rounds only, so that a last round
+# can win back what their edits cost. Rounds end once every tile is within
+# the aim and timing is met.
 for {set round 1} {$round <= 4} {incr round} {
   set late {}
+  set early {}
   if {$round <= 3} {
     foreach tile $tiles {
       set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
       if {$offset < -$aim} {
         lappend late $tile $offset
+      } elseif {$offset > $aim} {
+        lappend early $tile $offset
       }
     }
   }
-  if {$round > 1 && ![llength $late] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {$round > 1 && ![llength $late] && ![llength $early] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     break
   }
 
@@ -105,6 +109,47 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
       tile_clock_move $tile [[$driver findITerm A] getNet]
       puts [format "eco: round %d, %s clock pin one level up from offset %+.1f ps" $round [$tile getName] $offset]
+    }
+  }
+
+  # An early pin gets the delay cell that leaves the smallest offset. The
+  # trials are read on placement estimates, against the pin without the
+  # cell on the same estimates, and that difference is taken off the
+  # extracted offset. An edited net loses its extracted parasitics, and
+  # trials read over such nets added 15 to 40 ps less than the routed cell
+  # and its wire to the pin. Run rast_top_int7 left three tiles 16 ps early.
+  if {[llength $early]} {
+    estimate_parasitics -placement
+  }
+  foreach {tile offset} $early {
+    set name [$tile getName]
+    set net [[$tile findITerm clk] getNet]
+    set spot [tile_clock_spot $tile]
+    set copies [tile_clock_copies $tile]
+    set base [tile_clock_offset $tile $copies $tables]
+    set best ""
+    foreach cell $::env(TILE_CLOCK_DELAY_CELLS) {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $spot \
+        -buffer_name ${name}_clock_eco$round -net_name ${name}_clock_eco$round
+      estimate_parasitics -placement
+      set trial [expr {$offset - $base + [tile_clock_offset $tile $copies $tables]}]
+      if {$best eq "" || abs($trial) < abs($best_offset)} {
+        set best $cell
+        set best_offset $trial
+      }
+      tile_clock_move $tile $net
+      estimate_parasitics -placement
+    }
+    if {abs($best_offset) < abs($offset)} {
+      set_dont_touch [insert_buffer -buffer_cell $best -load_pins [get_pins $name/clk] -location $spot \
+                        -buffer_name ${name}_clock_eco$round -net_name ${name}_clock_eco$round]
+      estimate_parasitics -placement
+      puts [format "eco: round %d, %s clock pin behind %s from offset %+.1f to %+.1f ps" $round $name $best $offset $best_offset]
+    }
+  }
+  if {[llength $early]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
     }
   }
 
