@@ -22,10 +22,11 @@ if {[llength $unplaced]} {
 # The notch is an obstruction on every layer, drawn from the notch edges on,
 # and the coverage and credit pins end on those edges. The router counts
 # each pin end against the obstruction as a short and an end-of-line
-# spacing, so on the pin layers the obstruction leaves a strip of one track
-# pitch along the pins.
+# spacing, and an obstruction also counts as wide metal, which asks 72 nm.
+# On the pin layers the obstruction therefore leaves a strip of two track
+# pitches along the pins (one pitch left 154 wide-metal markers).
 set block [ord::get_db_block]
-set clear [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set clear [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
 foreach obstruction [$block getObstructions] {
   set box   [$obstruction getBBox]
   set layer [$box getTechLayer]
