@@ -199,6 +199,79 @@ def corner_slivers(rng, count, cfg, reaches=(3.0, 15.0)):
     return result
 
 
+def moved(word, dx, dy):
+    # The same triangle moved by whole sixteenths of a pixel
+    triangle = model.unpack_triangle(word)
+    vertices = [(x + dx, y + dy, k, l, m) for x, y, k, l, m in triangle["vertices"]]
+    return model.pack_triangle(vertices, triangle["kind"], triangle["half_width"])
+
+
+def turned(word, turn):
+    # The same triangle with edge j + turn as its edge j
+    triangle = model.unpack_triangle(word)
+    vertices = triangle["vertices"][turn:] + triangle["vertices"][:turn]
+    return model.pack_triangle(vertices, triangle["kind"], triangle["half_width"])
+
+
+def line_margins(state):
+    # Line step and line 0 margin of each edge at its best stamp of a line
+    x_lo, x_hi, y_lo, y_hi = state["box"]
+    runs = x_hi - x_lo if state["rows"] else y_hi - y_lo
+    margins = []
+    for edge in state["edges"]:
+        a, b, _ = edge
+        start = model.edge_value(edge, 64 * x_lo + (56 if a > 0 else 8), 64 * y_lo + (56 if b > 0 else 8)) >> 6
+        along, step = (a, b) if state["rows"] else (b, a)
+        margins.append((step, start + max(along, 0) * runs))
+    return margins
+
+
+def tight_first_line(state):
+    # First line that the rising edges leave open and the edge that sets it,
+    # if that edge has an odd line step and a margin there of at most the
+    # line's index
+    rising = [(j, step, start) for j, (step, start) in enumerate(line_margins(state)) if step > 0]
+    if not rising:
+        return None
+    first = max(max(0, -(start // step)) for _, step, start in rising)
+    for j, step, start in rising:
+        if step % 2 == 1 and -(start // step) == first and start + step * first <= first:
+            return first, j
+    return None
+
+
+def stride_slivers(rng, count, cfg):
+    # Corner slivers moved across their lines until tight_first_line holds on
+    # an odd line past the fourth, with stamps on it and a line after it. A
+    # line step read one short lowers the margin by one for every line walked,
+    # so a stride of four that ends on that line would skip its stamps. The
+    # strides start from line 2, or from line 0 when the box's first pair
+    # waits for credits, so both odd residues of the line modulo 4 are taken.
+    # Every twelve slivers cover each walk, residue and tight edge index.
+    result = []
+    while len(result) < count:
+        rows = len(result) % 2 == 0
+        residue = 1 if len(result) % 4 < 2 else 3
+        target = len(result) % 3
+        word = corner_sliver(rng, cfg, rows)
+        for shift in range(64):
+            candidate = moved(word, 0, shift) if rows else moved(word, shift, 0)
+            state = model.setup(model.unpack_triangle(candidate), cfg)
+            if state is None or state["rows"] != rows:
+                continue
+            x_lo, x_hi, y_lo, y_hi = state["box"]
+            lines = y_hi - y_lo + 1 if rows else x_hi - x_lo + 1
+            tight = tight_first_line(state)
+            if tight is None or tight[0] < 5 or tight[0] % 4 != residue or tight[0] > lines - 2:
+                continue
+            stamps = model.stamps(state)
+            on_first = [(sx, sy) for sx, sy in stamps if (sy - y_lo if rows else sx - x_lo) == tight[0]]
+            if 8 <= len(stamps) <= 40 and on_first and (x_hi - x_lo + 1) * (y_hi - y_lo + 1) >= 8 * len(stamps):
+                result.append(turned(candidate, (tight[1] - target) % 3))
+                break
+    return result
+
+
 # =============================================================================
 # Independent check of the stamp set
 # =============================================================================
@@ -351,8 +424,11 @@ def run_clip_hulls():
     rng = random.Random(12)
     run = Run("clip_hulls")
 
-    # Group 0: stream of corner slivers, group 1: probe
-    run.group(WINDOW, corner_slivers(rng, 96, WINDOW))
+    # Group 0: stream of corner slivers, a fifth of them with a tight first
+    # line, group 1: probe
+    stream = corner_slivers(rng, 96, WINDOW) + stride_slivers(rng, 24, WINDOW)
+    rng.shuffle(stream)
+    run.group(WINDOW, stream)
     run.group(WINDOW, corner_slivers(rng, 4, WINDOW), low=PROBE_STAMPS)
     run.write()
 

@@ -214,6 +214,38 @@ def test_clipped_corner_sliver(points, rows, first_line):
     assert len(lines) <= 6
 
 
+@pytest.mark.parametrize("points, rows, edge, first_line", [
+    # Walked by rows, edge 0 opens line 13 with a margin of 4
+    ([(922.9375, 3002.3125), (1038.125, 3062.625), (1150.125, 3128.75)], True, 0, 13),
+    # Walked by columns, edge 0 opens line 47
+    ([(3059.875, 1049.5625), (2859.6875, 450.75), (3274.0, 1643.5625)], False, 0, 47),
+])
+def test_tight_first_line(points, rows, edge, first_line):
+    config = enabled(clip_xmin=1024, clip_xmax=3071, clip_ymin=1024, clip_ymax=3071)
+    state = model.setup(quadratic(points), config)
+    box, expected = pixel_stamps(state, config)
+    found = model.stamps(state)
+    assert state["box"] == box
+    assert state["rows"] == rows
+    assert found == expected
+    assert brute_force_spans(state) == found
+
+    # The edge's line margin at its best stamp of a line is negative before
+    # the first line of stamps and at most that line's index on it, and its
+    # line step is odd
+    x_lo, x_hi, y_lo, y_hi = box
+    a, b, _ = state["edges"][edge]
+    along, step = (a, b) if rows else (b, a)
+    runs = x_hi - x_lo if rows else y_hi - y_lo
+    x = 64 * x_lo + (56 if a > 0 else 8)
+    y = 64 * y_lo + (56 if b > 0 else 8)
+    start = model.edge_value(state["edges"][edge], x, y) // 64 + max(along, 0) * runs
+    assert step > 0 and step % 2 == 1
+    assert start + step * (first_line - 1) < 0 <= start + step * first_line <= first_line
+    lines = sorted({sy - y_lo if rows else sx - x_lo for sx, sy in found})
+    assert lines[0] == first_line
+
+
 def test_discarded_triangles():
     triangle = quadratic([(10, 10), (20, 20), (30, 30)])
     assert model.setup(triangle, enabled()) is None
