@@ -399,7 +399,7 @@ TOP_GRT     := $(TOP_BUILD)/grt
 TOP_ROUTED  := $(TOP_BUILD)/routed
 TOP_FINAL   := $(TOP_BUILD)/final
 TOP_IMAGE   := doc/images/rast_top.png
-TOP_STAGE_FILES := flow/top/route.mk flow/top/gate_lift.tcl flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
+TOP_STAGE_FILES := flow/top/route.mk flow/top/notch_tracks.tcl flow/top/gate_lift.tcl flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
                    flow/top/tile_clock.tcl
 
 # $(call top_tile_clock,ODB,PARASITICS,FOLDER) compares each tile's clock pin

@@ -41,6 +41,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # buffers, and global route then overflowed on 42% of the die.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Free tracks along the notch edge pins are closed before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/notch_tracks.tcl
+
 # ===========================================================================
 # Repair
 # ===========================================================================
