@@ -1,6 +1,6 @@
-=====================================
+======================================
 Denmarkstrait-RAST block specification
-=====================================
+======================================
 
 .. sectnum::
 
@@ -361,13 +361,20 @@ after rebalancing, and the top's from its synthesis at an aim of 90% of the
 period after the pipeline cuts of the setup, issue and span units, both with
 LVT cells at SS.
 
-============= ============ ============ =================================
-Level         Planned      Synthesized  Main contents
-============= ============ ============ =================================
-Tile (one)    24,000       25,365       17 stages, 3,291 flops, 16 clock gates
-Top logic     20,000       49,816       8,447 registers (run ``rast_top_closure``)
-Block         400,000      about 455,700 16 tiles and the top logic
-============= ============ ============ =================================
+============= ============ ============== ======================================
+Level         Planned      Synthesized    Main contents
+============= ============ ============== ======================================
+Tile (one)    24,000       24,996         17 stages, 3,423 flops, 16 clock gates
+Top logic     20,000       55,606         8,667 registers
+Block         400,000      about 455,500  16 tiles and the top logic
+============= ============ ============== ======================================
+
+The synthesized counts are those of sign-off's ``size`` check in run
+``rast_signoff_76db317``. The top had 49,816 cells in run
+``rast_top_closure``; the traverser's skip of empty end lines raised its
+synthesized area from 7,527 to 8,378 um2, which is most of the growth. After scan,
+the clock trees and repair the routed tile holds 28,629 cells and the top
+79,617, about 538,000 placed cells in the block.
 
 Tile floorplan
 --------------

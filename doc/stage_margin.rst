@@ -6,8 +6,8 @@ Denmarkstrait-RAST margin per stage
 
 .. sectnum::
 
-rast_top (run rast_top_rebuild at commit b0d814d)
-=================================================
+rast_top (run rast_signoff_76db317 at commit 76db317)
+=====================================================
 
 The following table gives the worst slack in ps of the paths that end in each
 group, read from ``build/top/results/asap7/rast_top/base/6_final.odb`` with
@@ -20,26 +20,26 @@ negative, with every budget and uncertainty held in ps.
 ==================  =====  =============  ==============  ============  =============  ========
 Endpoints           Count  Setup SS func  Setup SS shift  Hold FF func  Hold FF shift  Fails at
 ==================  =====  =============  ==============  ============  =============  ========
-``u_apb_regs``      264    773.3          6810.9          9.8           9.8            -
-``u_broadcast``     3964   54.7           7515.2          5.2           5.2            1.1 GHz
-``u_cdc``           518    126.9          6962.2          10.5          10.5           1.2 GHz
-``u_collector``     1670   199.9          7672.9          9.5           9.5            -
-``u_credit``        16     398.7          7725.3          12.9          12.9           -
-``u_issue``         1512   0.7            7710.7          11.0          11.0           1.1 GHz
-``u_setup``         7728   14.2           7645.3          10.8          10.8           1.1 GHz
-``u_traverser``     2966   -6.9           7649.8          5.2           5.2            1.0 GHz
-``u_tri_queue``     1292   6.4            7598.8          -2.5          -2.5           1.1 GHz
-``rast_tile`` pins  16736  197.7          7397.7          9.3           9.3            -
-apb inputs          37     1810.9         6810.9          9.8           9.8            -
-cov_credit inputs   1      398.7          9398.7          21.7          21.7           -
-presetn inputs      1      948.9          9948.9          -             -              -
-rst_n inputs        1      950.4          9950.4          -             -              -
-scan inputs         304    197.7          7397.7          9.3           9.3            -
-tri inputs          322    6.4            9006.4          -2.5          -2.5           1.1 GHz
-apb outputs         34     2174.7         7174.6          46.7          46.7           -
-cov outputs         149    273.1          9273.1          18.7          18.7           -
-scan_out outputs    304    224.1          7424.1          45.4          45.4           -
-tri_ready outputs   1      155.7          9155.7          119.3         119.3          1.2 GHz
+``u_apb_regs``      264    747.4          6702.7          12.3          12.3           -
+``u_broadcast``     3868   68.2           9068.1          8.1           8.1            1.1 GHz
+``u_cdc``           518    174.0          6821.9          12.4          12.4           -
+``u_collector``     1670   191.3          7666.0          12.6          12.6           -
+``u_credit``        16     370.2          9370.2          15.6          15.6           -
+``u_issue``         1512   16.9           9016.9          13.4          13.4           1.1 GHz
+``u_setup``         7728   13.7           7670.8          11.8          11.8           1.1 GHz
+``u_traverser``     3454   15.8           7686.2          12.4          12.4           1.1 GHz
+``u_tri_queue``     1292   40.5           9040.5          10.8          10.8           1.1 GHz
+``rast_tile`` pins  15968  146.8          7346.8          18.0          18.0           1.2 GHz
+apb inputs          37     1702.7         6702.7          12.6          12.6           -
+cov_credit inputs   1      370.2          9370.2          32.3          32.3           -
+presetn inputs      1      945.0          9945.0          -             -              -
+rst_n inputs        1      946.8          9946.8          -             -              -
+scan inputs         304    146.8          7346.8          18.0          18.0           1.2 GHz
+tri inputs          322    40.5           9040.5          10.8          10.8           1.1 GHz
+apb outputs         34     2182.7         7182.6          39.8          39.8           -
+cov outputs         149    106.8          9106.8          18.7          18.7           1.2 GHz
+scan_out outputs    304    224.8          7424.8          22.6          22.6           -
+tri_ready outputs   1      193.8          9193.8          113.7         113.7          -
 ==================  =====  =============  ==============  ============  =============  ========
 
 The following table gives the insertion delay in ps of each clock from its
@@ -50,13 +50,13 @@ taken midway between them.
 ========  ================  =====  ========  =======  =======  ========  =======  =======
 Clock     Sinks             Count  SS early  SS mean  SS late  FF early  FF mean  FF late
 ========  ================  =====  ========  =======  =======  ========  =======  =======
-``clk``   registers         9775   354.1     431.8    548.2    223.9     269.6    342.8
-``clk``   block clock pins  16     189.7     254.1    312.9    127.1     166.7    202.5
-``pclk``  registers         193    67.0      73.9     81.3     38.2      42.2     46.3
+``clk``   registers         9923   384.6     451.5    568.6    230.2     273.4    341.3
+``clk``   block clock pins  16     217.0     268.3    332.4    142.4     170.7    204.3
+``pclk``  registers         193    71.2      78.8     86.2     40.2      44.4     48.6
 ========  ================  =====  ========  =======  =======  ========  =======  =======
 
-rast_tile (run rast_tile_resize)
-================================
+rast_tile (run rast_signoff_76db317)
+====================================
 
 The following table gives the worst slack in ps of the paths that end in each
 group, read from ``build/tile/results/asap7/rast_tile/base/6_final.odb`` with

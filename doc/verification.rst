@@ -70,9 +70,13 @@ Top   synthesized and final netlist, ``h_reset/so_top2`` 293 in each    22 to 22
       four starts each, 12 runs
 ===== ============================== =================== ============== ========
 
-On both netlists the run ``test=clip_hulls`` timed its 8 stamps at 22 cycles
-but failed on its throughput (10.691 px/cycle against 16). That failure was
-not examined here, and every other run passed on both netlists.
+The table above comes from the runs named in it, before the traverser's
+line skip. In the simulator on commit 76db317 (``make sim``, run
+``sim_76db317``) every top run timed its stamps at 22 cycles (293 stamps
+over the 12 runs, ``test=clip_hulls`` among them) and the tile bench 12,890
+stamps at 17. The gate-level figures of the final netlists come from the
+``gatesim`` check of the clean-checkout sign-off runs (run records
+``rast_signoff_clean``).
 
 The measurement was seen to fail. With one register added behind the lane's
 output (a copy of ``rast_tile.sv``), the tile bench timed 12,889 stamps at 18
@@ -85,25 +89,29 @@ Throughput
 Two runs of the top testbench measure throughput with prompt credits, from
 the first coverage word of the stream to its last, and fail below 16 pixels
 per cycle. The run ``test=workload`` streams unclipped hulls, slivers and
-hulls cut by a narrow clip band. The run ``test=clip_hulls`` streams 96 long
-slivers that each cross one corner of the clip rectangle (1024, 1024) to
-(3071, 3071), with 8 to 40 non-empty stamps and a clipped box of at least
-eight times as many stamps, half of them walked by rows and half by columns.
-The following table gives the figures in RTL.
+hulls cut by a narrow clip band. The run ``test=clip_hulls`` streams 120
+long slivers that each cross one corner of the clip rectangle (1024, 1024)
+to (3071, 3071), with 8 to 40 non-empty stamps and a clipped box of at least
+eight times as many stamps, half of them walked by rows and half by
+columns. A fifth of them (24) are moved across their lines until their
+first line of stamps is tight on an edge with an odd line step, past the
+fourth line: a line step read one short then skips that line's stamps (top
+mutant 29, which this group kills). The following table gives the figures
+in RTL.
 
-============================== ======================= ========================= =============
-Run                            Traverser               Stamps in cycles          px_per_cycle
-============================== ======================= ========================= =============
-``test=workload``              committed               8,891 in 8,891            16.000
-``test=clip_hulls``            committed               2,654 in 3,972            10.691
-``test=clip_hulls``            line skip (not merged)  2,654 in 2,654            16.000
-============================== ======================= ========================= =============
+============================== ======================= ========================= ============= ==================
+Run                            Traverser               Stamps in cycles          px_per_cycle  Run
+============================== ======================= ========================= ============= ==================
+``test=workload``              line skip (9b86da1)     8,891 in 8,891            16.000        ``sim_76db317``
+``test=clip_hulls``            line skip (9b86da1)     3,355 in 3,355            16.000        ``sim_76db317``
+``test=clip_hulls``, 96 hulls  before the line skip    2,654 in 3,972            10.691        ``h_trav/sim``
+============================== ======================= ========================= ============= ==================
 
-The figures come from run ``h_trav/sim`` in the simulator and agree with
-the sign-off bench's Verilator build. The run ``test=clip_hulls`` fails on
-the committed traverser and gives the same figure on both netlists (section
-on latency). The line skip of the last row is described in the run record
-``rast_top_clip_hulls``.
+Run ``sim_76db317`` is ``make sim`` on commit 76db317 in the project's
+simulator; the sign-off bench's Verilator build gives the same figures
+(``bench`` check of the clean-checkout runs). The last row is the figure
+before the traverser skipped empty end lines, on the first 96 slivers of
+the run; the change is described in the run record ``rast_top_clip_hulls``.
 
 Netlist checks
 ==============

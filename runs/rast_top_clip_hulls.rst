@@ -72,3 +72,15 @@ walk order taken from the box's own shape. It was seen to fail on a model
 that dropped a stamp and on one that walked a column case by rows.
 
 The change is kept outside the repository for the next session.
+
+Merged
+======
+
+The line skip was merged in commit 9b86da1, with the top's band
+utilization raised from 0.45 to 0.50 for the larger traverser (top logic
+7,527 to 8,378 um2 after synthesis). On that commit and after it the run
+``test=clip_hulls`` gives 16.000 px/cycle in RTL. Commit f63cd67 added 24
+slivers whose first line of stamps is tight on an odd-step edge (3,355
+stamps in 3,355 cycles, run ``sim_76db317``; see the verification plan,
+section Throughput). The layout with the merged traverser closed in the
+clean-checkout runs (record ``rast_signoff_clean``).

@@ -35,3 +35,15 @@ rast_top_int3,rast_top,global route,-0.0311,-0.048,-0.0389,538,,,8959eb8
 rast_top_int3,rast_top,final,0.0047,0,0.0081,,154,132946.0,8959eb8
 rast_top_int4,rast_top,ECO round 3,-0.0408,-0.078,0.0080,,0,,8959eb8 with a 96 nm notch strip; stopped in the ECO
 rast_top_int5,rast_top,final,0.0047,0,0.0081,,154,,edc394f (int3 from detailed route, ECO slew aim 290 ps)
+rast_signoff_f63cd67,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,f63cd67 clean checkout; SIGNOFF PASS
+rast_signoff_f63cd67,rast_top,placement,-0.0216,-0.149,0.0103,,,,f63cd67 clean checkout
+rast_signoff_f63cd67,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,f63cd67 clean checkout
+rast_signoff_f63cd67,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,f63cd67 clean checkout (hold before the ECO)
+rast_signoff_f63cd67,rast_top,sign-off,0.0161,0,0.0083,,1,133449.6,f63cd67 clean checkout; SIGNOFF FAIL on routing (1 M4 spacing at a notch pin) with rtl open
+top_notch,rast_top,final,-0.0017,-0.0017,0.0081,,0,,f63cd67 with the notch track pieces drawn in the floorplan (placement moved; withdrawn)
+top_notch2,rast_top,final,0.0137,0,0.0081,,0,,f63cd67 with the notch track pieces before detailed route (committed as 76db317); sign-off routing PASS
+rast_signoff_76db317,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,76db317 clean checkout; SIGNOFF PASS
+rast_signoff_76db317,rast_top,placement,-0.0216,-0.149,0.0103,,,,76db317 clean checkout
+rast_signoff_76db317,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,76db317 clean checkout
+rast_signoff_76db317,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,76db317 clean checkout (hold before the ECO)
+rast_signoff_76db317,rast_top,sign-off,0.0163,0,0.0081,,0,133449.6,76db317 clean checkout; SIGNOFF OPEN with rtl open (listed)

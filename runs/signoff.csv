@@ -1,5 +1,8 @@
 name,figure,value
 rast_tile,bench_tile_latency_cycles,17
+rast_tile,bench_tile_latency_max_cycles,17
+rast_tile,bench_tile_latency_min_cycles,17
+rast_tile,bench_tile_latency_stamps,12890
 rast_tile,cell_area_um2,4160.61
 rast_tile,core_area_um2,7279.5
 rast_tile,die_area_um2,7652.75
@@ -13,18 +16,21 @@ rast_tile,synth_cells,24996
 rast_tile,timed_endpoints,13766
 rast_tile,wire_length_um,111247
 rast_top,bench_latency_cycles,22
+rast_top,bench_latency_max_cycles,22
+rast_top,bench_latency_min_cycles,22
+rast_top,bench_latency_stamps,8
 rast_top,bench_px_per_cycle,16
-rast_top,cell_area_um2,10409.6
+rast_top,cell_area_um2,11005.6
 rast_top,core_area_um2,245799
 rast_top,die_area_um2,256044
 rast_top,excepted_endpoints,356
 rast_top,exceptions,8
-rast_top,hold_slack_ns,-0.005475
+rast_top,hold_slack_ns,0.008115
 rast_top,latency_spread_cycles,0
 rast_top,max_delays_ns,11
 rast_top,period_ns,1
-rast_top,power_mw,158.71
-rast_top,setup_slack_ns,0.006789
-rast_top,synth_cells,49800
-rast_top,timed_endpoints,57572
-rast_top,wire_length_um,1.13261e+06
+rast_top,power_mw,158.896
+rast_top,setup_slack_ns,0.016318
+rast_top,synth_cells,55606
+rast_top,timed_endpoints,57588
+rast_top,wire_length_um,1.14235e+06
