@@ -82,5 +82,6 @@ utilization raised from 0.45 to 0.50 for the larger traverser (top logic
 ``test=clip_hulls`` gives 16.000 px/cycle in RTL. Commit f63cd67 added 24
 slivers whose first line of stamps is tight on an odd-step edge (3,355
 stamps in 3,355 cycles, run ``sim_76db317``; see the verification plan,
-section Throughput). The layout with the merged traverser closed in the
-clean-checkout runs (record ``rast_signoff_clean``).
+section Throughput). The layout with the merged traverser met timing in
+the clean-checkout runs, and its sign-off left only the listed ``rtl`` row
+open (record ``rast_signoff_clean``).
