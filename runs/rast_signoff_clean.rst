@@ -99,6 +99,11 @@ passing and only the listed ``rtl`` row open::
 The run started at 18:59 UTC and ended at 20:27 UTC. Its figures were
 recorded in ``runs/signoff.csv``.
 
+``signoff run signoff/rast_tile.toml --release`` on the same build then
+gave SIGNOFF PASS (28 passed, ``record`` 18 of 18 items against
+``runs/signoff.csv``). The top's release run was not made, since its
+``rtl`` row is open.
+
 Figures
 =======
 
