@@ -402,14 +402,15 @@ TOP_IMAGE   := doc/images/rast_top.png
 TOP_STAGE_FILES := flow/top/route.mk flow/top/notch_tracks.tcl flow/top/gate_lift.tcl flow/top/parasitics.tcl flow/top/post_cts.tcl flow/top/post_global_route.tcl \
                    flow/top/tile_clock.tcl
 
-# $(call top_tile_clock,ODB,PARASITICS,FOLDER) compares each tile's clock pin
-# plus its insertion delay with the copies that feed the tile, at FF
+# $(call top_tile_clock,ODB,PARASITICS,FOLDER[,FLAGS]) compares each tile's
+# clock pin plus its insertion delay with the copies that feed the tile, at
+# FF. The final check passes --every-copy.
 define top_tile_clock
 	CLOCK_ODB=$(1) CLOCK_PARASITICS=$(2) CLOCK_LIBS="$(TOP_FAST)" CLOCK_SDC=$(TOP_SDC) \
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT=$(3)/tile_clock.tsv \
 	  $(call layout_script,flow/scripts/report_tile_clock.tcl,$(3)/tile_clock.log)
 	python3 scripts/check_tile_clock.py --report $(3)/tile_clock.tsv --lib $(TOP_TILE_VIEWS)/rast_tile_fast.lib \
-	  --window 15 | tee $(3)/tile_clock.txt
+	  --window 15 $(4) | tee $(3)/tile_clock.txt
 endef
 
 $(TOP_BUILD)/stamps/cts: FORCE
@@ -458,7 +459,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
+	$(call stamp,$@,flow/top/eco.tcl flow/top/copy_balance.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
@@ -500,7 +501,7 @@ $(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt $(TOP_BUILD)/stamps/final
 # Tile clock pins against their copies on the final parasitics, a check of
 # its own, so that a miss leaves the GDS for the sign-off run
 top-tile-clock: $(TOP_FINAL)/rast_top.gds
-	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL))
+	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL),--every-copy)
 
 # Every broadcast copy of the final netlist against its register
 top-clones: $(TOP_FINAL)/rast_top.gds

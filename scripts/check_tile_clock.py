@@ -6,9 +6,11 @@
 
 The offset of a tile is the centre of its copies' launch times (midway
 between the earliest and the latest) less the capture of its first stage.
-Exit status 1 if an offset lies outside the window, 2 when an input cannot
-be read. The spread of the copies is the top tree's own skew and is printed
-beside it.
+Exit status 1 if an offset lies outside the window, or with --every-copy
+if any single copy lies outside it; 2 when an input cannot be read. The
+spread of the copies is the top tree's own skew and is printed beside it.
+Before the ECO stage only the centre is held to the window, since the
+copies are balanced in that stage.
 """
 
 import argparse
@@ -93,6 +95,8 @@ def main():
     parser.add_argument("--report", required=True, help="table of report_tile_clock.tcl")
     parser.add_argument("--lib", required=True, help="tile timing view of the same corner")
     parser.add_argument("--window", type=float, default=15.0, help="largest offset in ps")
+    parser.add_argument("--every-copy", action="store_true",
+                        help="hold every single copy to the window, not only the centre")
     args = parser.parse_args()
 
     try:
@@ -122,12 +126,16 @@ def main():
         if abs(offset) > args.window:
             failures.append(f"{tile}: its copies launch {offset:+.1f} ps from its first stage, "
                             f"outside +-{args.window:g} ps")
+        if args.every_copy and abs(worst) > args.window:
+            failures.append(f"{tile}: a copy launches {worst:+.1f} ps from its first stage, "
+                            f"outside +-{args.window:g} ps")
 
     if registers:
         print(f"top registers: {len(registers)}, arrival mean {statistics.mean(registers):.1f} ps, "
               f"range {min(registers):.1f} to {max(registers):.1f} ps")
     if offsets:
-        print(f"offsets: {min(offsets):+.1f} to {max(offsets):+.1f} ps, window +-{args.window:g} ps")
+        print(f"offsets: {min(offsets):+.1f} to {max(offsets):+.1f} ps, window +-{args.window:g} ps"
+              f"{' for every copy' if args.every_copy else ' for the centre'}")
     for failure in failures:
         print(f"check_tile_clock: FAIL {failure}")
     print(f"check_tile_clock: {'FAIL' if failures else 'PASS'}")

@@ -69,25 +69,55 @@ proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-# Each round moves the late tile pins up and gives the early ones a delay
-# buffer, repairs setup and hold, routes the touched nets again and
-# extracts. Pins change in the first three rounds only, so that a last round
-# can win back what their edits cost. Rounds end once every tile is within
-# the aim and timing is met.
-for {set round 1} {$round <= 4} {incr round} {
+# The tile pins are set against the latest copy of their group
+# (tile_clock_edge late): a pin whose latest copy comes more than the aim
+# after its capture gets a delay buffer, and one that captures more than
+# the window less the aim after it moves up. A tile pin moves by about 20
+# ps an edit, and the trials misjudge it by as much, so the late side is
+# left wide: the balance below delays the copies towards the tile.
+# Once the pins stand, the leaves of the early
+# copies are delayed towards the middle of the captures of their group's
+# tiles (copy_balance.tcl). Pins change in three rounds at most, and the copies
+# in three more; a round edits either, never both. Every round repairs
+# setup and hold, routes the touched nets again and extracts, and a last
+# round can win back what the clock edits cost. Rounds end once every tile
+# and every leaf is within its aim and timing is met.
+source $::env(TOP_FLOW_DIR)/copy_balance.tcl
+set ::tile_clock_edge late
+set late_aim [expr {$::env(TILE_CLOCK_WINDOW) - $aim}]
+set balance_aim 3.0
+set balance_bias 3.0
+set balance_spare 6.0
+set balance_rounds 0
+set pin_rounds 0
+for {set round 1} {$round <= 8} {incr round} {
   set late {}
   set early {}
-  if {$round <= 3} {
+  set balance 0
+  if {$pin_rounds < 3} {
     foreach tile $tiles {
       set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
-      if {$offset < -$aim} {
+      if {$offset < -$late_aim} {
         lappend late $tile $offset
       } elseif {$offset > $aim} {
         lappend early $tile $offset
       }
     }
+    if {[llength $late] || [llength $early]} {
+      incr pin_rounds
+    } else {
+      set pin_rounds 3
+    }
   }
-  if {$round > 1 && ![llength $late] && ![llength $early] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {![llength $late] && ![llength $early] && $balance_rounds < 3} {
+    set balance [copy_balance_pending $tiles $tables $balance_aim]
+    if {$balance} {
+      incr balance_rounds
+    } else {
+      set balance_rounds 3
+    }
+  }
+  if {$round > 1 && !$balance && ![llength $late] && ![llength $early] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     break
   }
 
@@ -102,6 +132,17 @@ for {set round 1} {$round <= 4} {incr round} {
 
   remove_fillers
   global_route -start_incremental
+
+  if {$balance} {
+    set edits [copy_balance $tiles $tables $balance_aim $balance_bias $balance_spare $::env(TILE_CLOCK_WINDOW) $::env(TILE_CLOCK_DELAY_CELLS) eco$round]
+    puts "eco: round $round, $balance leaves of the copies early, $edits edited"
+    if {!$edits} {
+      set balance_rounds 3
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+  }
 
   foreach {tile offset} $late {
     set net [[$tile findITerm clk] getNet]
@@ -239,7 +280,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 foreach tile $tiles {
-  puts [format "eco: %s offset %+.1f ps" [$tile getName] [tile_clock_offset $tile [tile_clock_copies $tile] $tables]]
+  puts [format "eco: %s latest copy %+.1f ps" [$tile getName] [tile_clock_offset $tile [tile_clock_copies $tile] $tables]]
 }
 eco_report rerouted
 

@@ -139,13 +139,20 @@ proc tile_clock_copies {tile} {
 }
 
 # Launch of the copies minus the tile's first-stage capture: midrange of the
-# copies, so that the worst copy sits as close as it can
+# copies, so that the worst copy sits as close as it can. With
+# ::tile_clock_edge set to late, the latest copy instead, for the ECO stage,
+# whose copy balance then delays the early copies towards the tile.
+set ::tile_clock_edge middle
 proc tile_clock_offset {tile copies tables} {
   set pin [get_pins [$tile getName]/clk]
   set slew [get_property $pin slew_max]
   set inside [expr {([tile_clock_look_up [lindex $tables 0] $slew] + [tile_clock_look_up [lindex $tables 1] $slew]) / 2.0}]
   set launches [lmap copy $copies {tile_clock_arrival [get_pins $copy/CLK]}]
-  set middle [expr {([tcl::mathfunc::min {*}$launches] + [tcl::mathfunc::max {*}$launches]) / 2.0}]
+  if {$::tile_clock_edge eq "late"} {
+    set middle [tcl::mathfunc::max {*}$launches]
+  } else {
+    set middle [expr {([tcl::mathfunc::min {*}$launches] + [tcl::mathfunc::max {*}$launches]) / 2.0}]
+  }
   expr {$middle - [tile_clock_arrival $pin] - $inside}
 }
 
