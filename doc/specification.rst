@@ -370,11 +370,11 @@ Block         400,000      about 455,500  16 tiles and the top logic
 ============= ============ ============== ======================================
 
 The synthesized counts are those of sign-off's ``size`` check in run
-``rast_signoff_76db317``. The top had 49,816 cells in run
+``rast_signoff_d7f9162``. The top had 49,816 cells in run
 ``rast_top_closure``; the traverser's skip of empty end lines raised its
 synthesized area from 7,527 to 8,378 um2, which is most of the growth. After scan,
 the clock trees and repair the routed tile holds 28,629 cells and the top
-79,617, about 538,000 placed cells in the block.
+80,144, about 538,000 placed cells in the block.
 
 Tile floorplan
 --------------
@@ -664,6 +664,20 @@ up the tree one level at a time while that improves and setup holds. The
 broadcast gates are left to the tile clock trim, which sets each tile's clock
 pin against the copies of its group, after the tree, after global route and
 on extracted parasitics in the ECO stage.
+
+Every copy of a group feeds all four of its tiles with no logic between,
+so each copy, not only the centre of the group, must launch within 15 ps
+of each tile's first-stage capture at FF (the port budgets above). The
+copies of a group hang on 23 to 30 leaf buffers under the group's gate
+copy, and those leaves spread over 12 to 21 ps. The ECO stage therefore
+sets each tile's clock pin against the latest copy of its group, and then
+delays every leaf whose copies launch more than 3 ps before the middle of
+the group's captures by one or two buffers between the leaf and its copies
+(``flow/top/copy_balance.tcl``). An edit is taken only if its copies,
+allowing 6 ps more delay than its trial on placement estimates shows, still
+launch within the window of the group's first capture. The final check,
+``make top-tile-clock``, holds every copy to the window. The record is
+``runs/rast_top_copy_balance.rst``.
 
 RTL freeze
 ==========

@@ -6,7 +6,7 @@ Denmarkstrait-RAST margin per stage
 
 .. sectnum::
 
-rast_top (run rast_signoff_76db317 at commit 76db317)
+rast_top (run rast_signoff_d7f9162 at commit d7f9162)
 =====================================================
 
 The following table gives the worst slack in ps of the paths that end in each
@@ -21,25 +21,25 @@ negative, with every budget and uncertainty held in ps.
 Endpoints           Count  Setup SS func  Setup SS shift  Hold FF func  Hold FF shift  Fails at
 ==================  =====  =============  ==============  ============  =============  ========
 ``u_apb_regs``      264    747.4          6702.7          12.3          12.3           -
-``u_broadcast``     3868   68.2           9068.1          8.1           8.1            1.1 GHz
+``u_broadcast``     3868   68.0           9068.0          8.3           8.3            1.1 GHz
 ``u_cdc``           518    174.0          6821.9          12.4          12.4           -
-``u_collector``     1670   191.3          7666.0          12.6          12.6           -
-``u_credit``        16     370.2          9370.2          15.6          15.6           -
-``u_issue``         1512   16.9           9016.9          13.4          13.4           1.1 GHz
-``u_setup``         7728   13.7           7670.8          11.8          11.8           1.1 GHz
-``u_traverser``     3454   15.8           7686.2          12.4          12.4           1.1 GHz
-``u_tri_queue``     1292   40.5           9040.5          10.8          10.8           1.1 GHz
-``rast_tile`` pins  15968  146.8          7346.8          18.0          18.0           1.2 GHz
-apb inputs          37     1702.7         6702.7          12.6          12.6           -
-cov_credit inputs   1      370.2          9370.2          32.3          32.3           -
+``u_collector``     1670   191.5          7662.6          12.5          12.5           -
+``u_credit``        16     366.8          9366.8          15.6          15.6           -
+``u_issue``         1512   16.4           9016.4          13.4          13.4           1.1 GHz
+``u_setup``         7728   13.7           7667.4          12.2          12.2           1.1 GHz
+``u_traverser``     3454   15.8           7682.9          12.4          12.4           1.1 GHz
+``u_tri_queue``     1292   36.7           9036.7          11.1          11.1           1.1 GHz
+``rast_tile`` pins  15968  168.9          7368.9          27.9          27.9           -
+apb inputs          37     1702.7         6702.7          12.7          12.7           -
+cov_credit inputs   1      366.8          9366.8          33.9          33.9           -
 presetn inputs      1      945.0          9945.0          -             -              -
 rst_n inputs        1      946.8          9946.8          -             -              -
-scan inputs         304    146.8          7346.8          18.0          18.0           1.2 GHz
-tri inputs          322    40.5           9040.5          10.8          10.8           1.1 GHz
-apb outputs         34     2182.7         7182.6          39.8          39.8           -
-cov outputs         149    106.8          9106.8          18.7          18.7           1.2 GHz
-scan_out outputs    304    224.8          7424.8          22.6          22.6           -
-tri_ready outputs   1      193.8          9193.8          113.7         113.7          -
+scan inputs         304    168.9          7368.9          22.2          22.2           -
+tri inputs          322    36.7           9036.7          11.1          11.1           1.1 GHz
+apb outputs         34     2182.7         7182.6          43.4          43.4           -
+cov outputs         149    149.2          9149.2          31.9          31.9           1.2 GHz
+scan_out outputs    304    213.8          7413.8          28.9          28.9           -
+tri_ready outputs   1      188.1          9188.1          119.9         119.9          -
 ==================  =====  =============  ==============  ============  =============  ========
 
 The following table gives the insertion delay in ps of each clock from its
@@ -50,12 +50,12 @@ taken midway between them.
 ========  ================  =====  ========  =======  =======  ========  =======  =======
 Clock     Sinks             Count  SS early  SS mean  SS late  FF early  FF mean  FF late
 ========  ================  =====  ========  =======  =======  ========  =======  =======
-``clk``   registers         9923   384.6     451.5    568.6    230.2     273.4    341.3
-``clk``   block clock pins  16     217.0     268.3    332.4    142.4     170.7    204.3
+``clk``   registers         9923   384.8     454.5    593.1    230.3     275.3    350.3
+``clk``   block clock pins  16     231.8     287.1    360.9    152.2     180.7    219.9
 ``pclk``  registers         193    71.2      78.8     86.2     40.2      44.4     48.6
 ========  ================  =====  ========  =======  =======  ========  =======  =======
 
-rast_tile (run rast_signoff_76db317)
+rast_tile (run rast_signoff_d7f9162)
 ====================================
 
 The following table gives the worst slack in ps of the paths that end in each

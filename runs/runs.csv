@@ -47,3 +47,16 @@ rast_signoff_76db317,rast_top,placement,-0.0216,-0.149,0.0103,,,,76db317 clean c
 rast_signoff_76db317,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,76db317 clean checkout
 rast_signoff_76db317,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,76db317 clean checkout (hold before the ECO)
 rast_signoff_76db317,rast_top,sign-off,0.0163,0,0.0081,,0,133449.6,76db317 clean checkout; SIGNOFF OPEN with rtl open (listed)
+top_balance1,rast_top,ECO (stopped in round 5),0.0134,0,-0.0260,,,,cde22bb with the first copy balance (leaf inputs and raises; withdrawn); figures of round 3
+top_balance2,rast_top,ECO,0.0111,0,0.0078,,0,,cde22bb with the copy balance in front of the leaf inputs (withdrawn); tile clock centre FAIL at u_tile_15
+top_balance3,rast_top,ECO,0.0131,0,0.0082,,0,,cde22bb with the balance after the leaves against one tile's capture; every-copy FAIL +15.4 ps
+top_balance4,rast_top,ECO,0.0137,0,0.0083,,0,,cde22bb with the balance to the latest capture less 8 ps; every copy within -15.0 to +13.6 ps
+top_balance5,rast_top,ECO,0.0137,0,0.0077,,0,,cde22bb with the balance to the latest capture less 5 ps; every-copy FAIL +15.0 ps
+top_balance6,rast_top,ECO,0.0137,0,0.0072,,0,,cde22bb with late leaves swapped (withdrawn); every-copy FAIL +17.5 ps
+top_balance7,rast_top,ECO,0.0132,0,0.0081,,0,,cde22bb with the balance to the middle of the captures; every-copy FAIL +17.3 ps
+top_balance8,rast_top,ECO,0.0137,0,0.0083,,0,,the ECO of d7f9162 on the routed database of cde22bb; every copy within -11.6 to +13.7 ps
+rast_signoff_d7f9162,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,d7f9162 clean checkout; SIGNOFF PASS
+rast_signoff_d7f9162,rast_top,placement,-0.0216,-0.149,0.0103,,,,d7f9162 clean checkout
+rast_signoff_d7f9162,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,d7f9162 clean checkout
+rast_signoff_d7f9162,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,d7f9162 clean checkout (hold before the ECO)
+rast_signoff_d7f9162,rast_top,sign-off,0.0150,0,0.0083,,0,133489.5,d7f9162 clean checkout; SIGNOFF OPEN with rtl open (listed); every broadcast copy within 15 ps
