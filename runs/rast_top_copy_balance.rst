@@ -161,7 +161,7 @@ The margin is thin on the late side (1.3 ps at ``u_tile_0``): the copies of
 group A still spread over 13.6 ps, because leaves within 3 ps of the target
 take no edit and the tile pins move in steps of about 20 ps.
 
-Result
-======
+Run ``rast_signoff_d7f9162``, a clean checkout of the commit that holds
+this form, gave the same ECO and tile clock figures as top_balance8. Its
+sign-off is recorded in ``runs/rast_signoff_d7f9162.rst``.
 
-BAL7_RESULT
