@@ -15,15 +15,15 @@ unit. The ports and registers are specified in the interface specification,
 and the inside of the block in the block specification.
 
 Every figure names the run that made it. The figures come from run
-``rast_signoff_76db317``, in which ``make signoff`` built both levels from a
+``rast_signoff_d7f9162``, in which ``make signoff`` built both levels from a
 clean checkout of one commit and ran both through sign-off, the top with the tile views
 of the same build. The following table gives the run of each level.
 
 ============= ========================= =======
 Level         Run                       Commit
 ============= ========================= =======
-``rast_top``  ``rast_signoff_76db317``  76db317
-``rast_tile`` ``rast_signoff_76db317``  76db317
+``rast_top``  ``rast_signoff_d7f9162``  d7f9162
+``rast_tile`` ``rast_signoff_d7f9162``  d7f9162
 ============= ========================= =======
 
 Sign-off passed every check that applies to the tile. It ended OPEN on the
@@ -37,7 +37,7 @@ Outline
 
 The die is the L polygon itself, so no cell, wire or pin of the block lies
 in the notch. The following table gives its corners in um, counter-clockwise
-from the origin, as the final DEF of run ``rast_signoff_76db317`` gives them.
+from the origin, as the final DEF of run ``rast_signoff_d7f9162`` gives them.
 
 ====== ========= =========
 Corner x (um)    y (um)
@@ -66,7 +66,7 @@ unit's cells and wires.
 The tiles stand in four groups of 2 x 2, each turned so that the pin corner
 of every tile faces the channel crossing at the group's centre, where the
 group's broadcast copies are placed. The following table gives the
-placements of run ``rast_signoff_76db317`` (origin of each instance in the
+placements of run ``rast_signoff_d7f9162`` (origin of each instance in the
 DEF). Every pin of each tile is listed with its edge, layer and R0
 coordinates in ``doc/tile_pins.csv``, written by ``scripts/tile_pins.py``
 (``make tile-pins``).
@@ -88,7 +88,7 @@ Pins
 
 Every signal pin of the block lies on the outline of the L. The following
 table gives the edge, layer and extent of each port group in the final DEF
-of run ``rast_signoff_76db317``.
+of run ``rast_signoff_d7f9162``.
 
 ==================================================== ======================= ===== ==================
 Ports                                                Edge                    Layer Extent (um)
@@ -115,7 +115,7 @@ Bumps
 The supply enters through flip-chip bumps on M9. The pads are 16 um square
 on a lattice of 25 um, VDD and VSS alternating in both directions, so each
 rail repeats every 50 um and the two rails are staggered. Run
-``rast_signoff_76db317`` places 271 pads over the L. The sign-off drop
+``rast_signoff_d7f9162`` places 271 pads over the L. The sign-off drop
 analysis feeds the block at 1,200 VDD and 1,185 VSS points on the M9 straps
 under the pads (``signoff/rast_top_bumps.toml``, written by the top flow's
 bump step).
@@ -148,23 +148,24 @@ share and the drop measured on the workload.
 ========== ====== =========================== ==========================
 Level      Share  Measured                    Run
 ========== ====== =========================== ==========================
-Tile       0.5%   0.145% VDD, 0.237% VSS      ``rast_signoff_76db317``
-Top        1.5%   0.852% VDD, 1.023% VSS      ``rast_signoff_76db317``
+Tile       0.5%   0.145% VDD, 0.237% VSS      ``rast_signoff_d7f9162``
+Top        1.5%   0.849% VDD, 0.883% VSS      ``rast_signoff_d7f9162``
 ========== ====== =========================== ==========================
 
 Both levels meet their shares on both rails, and the two drops add up to
-0.997% on VDD and 1.260% on VSS. The worst points of the top lie at the
-leaf clock buffers behind the copies of the broadcast clock gate in groups
-A and B.
+0.994% on VDD and 1.120% on VSS. The worst points of the top lie at leaf
+clock buffers in the channel between ``u_tile_10`` and ``u_tile_11``, on
+VDD in the tree of the collector's gather clock gate and on VSS in that of
+the group C copy of the broadcast clock gate.
 
 Power
 -----
 
-On the sustained workload of the top testbench the block draws 158.9 mW at
+On the sustained workload of the top testbench the block draws 159.3 mW at
 1.0 GHz in mode func at the TT corner (sign-off power check, run
-``rast_signoff_76db317``). This is 0.93 W/mm2 over the L. Sign-off counts
+``rast_signoff_d7f9162``). This is 0.93 W/mm2 over the L. Sign-off counts
 each tile with the 8.93 mW of the tile's own workload, so the 16 tiles
-account for 142.9 mW and the top logic for 16.0 mW. The activity comes from
+account for 142.9 mW and the top logic for 16.4 mW. The activity comes from
 a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -172,52 +173,53 @@ Clocks
 
 The block has two clocks, asynchronous to each other. The following table
 gives each clock port with its frequency and the insertion delay of the
-block's own tree from the port to the registers, the mean of early and late
-arrival at the rising edge (``make stage-margin`` on the final database, run
-``rast_signoff_76db317``).
+block's own tree from the port to the registers, the mean arrival over the
+registers at the rising edge (``make stage-margin`` on the final database, run
+``rast_signoff_d7f9162``).
 
 ================= ===== ========= ========== ========== =============================
 Port              Mode  Frequency Latency SS Latency FF Sinks
 ================= ===== ========= ========== ========== =============================
-``clk``           func  1.0 GHz   451.5 ps   273.4 ps   9,923 top registers
-``clk``           func  1.0 GHz   268.3 ps   170.7 ps   16 tile clock pins
+``clk``           func  1.0 GHz   454.5 ps   275.3 ps   9,923 top registers
+``clk``           func  1.0 GHz   287.1 ps   180.7 ps   16 tile clock pins
 ``pclk``          func  200 MHz   78.8 ps    44.4 ps    193 registers of the APB side
 ``clk``, ``pclk`` shift 100 MHz   as above   as above   every chain
 ================= ===== ========= ========== ========== =============================
 
 Inside each tile the clock reaches its registers 196.8 ps (SS) and 118.9 ps
 (FF) after the tile's clock pin. At SS the arrival at the top registers
-spreads from 384.6 ps (early) to 568.6 ps (late), and at FF from 230.2 ps to
-341.3 ps. Sign-off reads a port skew on ``clk`` of 22.6 ps at SS in the top
+spreads from 384.8 ps (early) to 593.1 ps (late), and at FF from 230.3 ps to
+350.3 ps. Sign-off reads a port skew on ``clk`` of 25.4 ps at SS in the top
 and 10.2 ps in the tile, against a limit of 50 ps, and 0.9 ps on ``pclk``
 against 250 ps.
 
-The top's ECO step delays each tile's clock pin so that the broadcast
-copies feeding the tile launch, at the centre of their spread, within 15 ps
-of the capture at the tile's first stage. The following table gives the
-tile clock report of the final database at FF by group
-(``build/top/final/tile_clock.txt``, run ``rast_signoff_76db317``). The
+The top's ECO step sets each tile's clock pin against the latest broadcast
+copy of its group, and then delays the leaf buffers of the early copies
+towards the middle of the captures of the group's four tiles, so that every
+single copy launches within 15 ps of the capture at the first stage of each
+tile it feeds (block specification, top clock tree). The following table
+gives the tile clock report of the final database at FF by group
+(``build/top/final/tile_clock.txt``, run ``rast_signoff_d7f9162``). The
 offset is the centre of the copies' launch less the tile's capture, and the
 worst copy is the single copy that lies farthest from that capture.
 
 ===== ======= ================= ========= ================= ==========
 Group Lanes   Clock pin arrival Spread    Offset            Worst copy
 ===== ======= ================= ========= ================= ==========
-A     0 - 3   169.2 to 171.5 ps 19.4 ps   -6.0 to -3.4 ps   -15.7 ps
-B     4 - 7   152.4 to 153.0 ps 17.8 ps   +6.2 to +7.4 ps   +16.3 ps
-C     8 - 11  184.2 to 192.1 ps 20.7 ps   -1.2 to +6.1 ps   +16.5 ps
-D     12 - 15 161.6 to 179.4 ps 12.1 ps   -7.7 to +9.2 ps   +15.3 ps
+A     0 - 3   171.0 to 181.3 ps 13.6 ps   -3.1 to +6.9 ps   +13.7 ps
+B     4 - 7   163.0 to 166.8 ps 10.5 ps   -1.9 to +2.5 ps   +7.8 ps
+C     8 - 11  195.6 to 206.9 ps 13.7 ps   -3.8 to +5.5 ps   +12.4 ps
+D     12 - 15 175.0 to 182.2 ps 10.9 ps   -6.1 to +2.3 ps   -11.6 ps
 ===== ======= ================= ========= ================= ==========
 
-Every offset lies within the 15 ps window (-7.7 to +9.2 ps), and the check
-passes. The copies of one group still spread over up to 20.7 ps at FF, so
-single copies lie up to 16.5 ps from their tile's capture, beyond the
-window that their centre is held to. This is an open item of the design,
-carried in ``signoff/pending`` as ``broadcast_copy_spread``, because the
-top's tree does not balance the gated and the ungated copies. The timing
+Every copy lies within the 15 ps window of every tile it feeds (-11.6 to
++13.7 ps), and ``make top-tile-clock`` checks each copy, not only the
+centre. The margin is smallest on the late side of group A (1.3 ps at
+``u_tile_0``): the tile pins move in steps of about 20 ps, and leaves
+within 3 ps of their target take no edit. The timing
 views of the tile carry its clock tree, so the paths from the copies into
 the tiles are timed with their real launch. Every input of the tiles meets
-setup by at least 146.8 ps at SS and hold by at least 18.0 ps at FF on the
+setup by at least 168.9 ps at SS and hold by at least 27.9 ps at FF on the
 final database, the worst of them at ``scan_in`` pins of the tiles
 (section 11).
 
@@ -246,7 +248,7 @@ the outputs during reset.
 The constraints bound the path from each reset pin to its synchronizers by
 one ``clk`` period (1.0 ns) and remove its hold check. At SS the reset paths
 meet that bound by 946.8 ps (``rst_n``) and 945.0 ps (``presetn``), run
-``rast_signoff_76db317``.
+``rast_signoff_d7f9162``.
 
 Scan
 ====
@@ -255,7 +257,7 @@ The block has 304 scan chains, each entering at its bit of ``scan_in`` and
 leaving at its bit of ``scan_out``, all shifted at 100 MHz with ``scan_en``
 high. The following table gives the chains of each level, as the scan
 check of each final database and the chain trace of ``make netsim`` give
-them (run ``rast_signoff_76db317``).
+them (run ``rast_signoff_d7f9162``).
 
 =========== ================== ============ ============= ======= ========
 Chains      Place              Clock        Scan flops    Longest Shortest
@@ -308,15 +310,15 @@ hold check. The constraints name the mode through ``SIGNOFF_MODE`` (``func``
 or ``shift``) and source the SDC helper of the sign-off installation, which
 picks the reference register at the mean arrival.
 
-The margins at the ports on run ``rast_signoff_76db317`` are given in
+The margins at the ports on run ``rast_signoff_d7f9162`` are given in
 section 11.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels into ``build/handoff``.
-The current set was written by run ``rast_signoff_76db317`` (commit
-76db317), both levels from the same build. The following table gives every
+The current set was written by run ``rast_signoff_d7f9162`` (commit
+d7f9162), both levels from the same build. The following table gives every
 file, how it was made and what it is for.
 
 ================================ ================================================ ==========================================
@@ -356,8 +358,8 @@ views can be tighter than the block's own timing.
 
 The SPEF of the current set comes from the layout flow's extraction of the
 final DEF, on which the flow's final report reads +13.7 ps of setup slack at
-SS and +8.1 ps of hold slack at FF. Sign-off extracts its own parasitics
-from the same database and reads +16.3 ps and +8.1 ps (section 11).
+SS and +8.3 ps of hold slack at FF. Sign-off extracts its own parasitics
+from the same database and reads +15.0 ps and +8.3 ps (section 11).
 
 Broadcast cloning
 =================
@@ -367,7 +369,7 @@ that no register or copy drives more than the four tiles of its group.
 ``scripts/clone_record.py`` (``make clone-record``) lists every copy of the
 final netlist with its group, place and tile pins in
 ``doc/clone_record.csv``. The following table gives its figures for run
-``rast_signoff_76db317``.
+``rast_signoff_d7f9162``.
 
 ================================================ ===========
 Figure                                           Value
@@ -389,11 +391,11 @@ crossing and 25 um of each channel arm. The low four bits of each edge step
 get no register and are tied at the tile pins, 24 pins on each tile.
 ``make top-clones`` holds every copy of the final netlist to its register's
 data and clock gate (``build/top/final/clones.txt``, 1,452 suffixed copies
-of 483 registers and one clock gate, no fault, run ``rast_signoff_76db317``).
+of 483 registers and one clock gate, no fault, run ``rast_signoff_d7f9162``).
 
-The copies of a group do not launch together. Their spread at FF and the
-distance of single copies from their tile's capture are given in section 5,
-and they remain an open item of the design.
+The copies of a group hang on 23 to 30 clock buffers, and the ECO step
+balances them against their tiles. Their spread at FF and the distance of
+single copies from their tile's capture are given in section 5.
 
 Margin per stage
 ================
@@ -403,7 +405,7 @@ one mode and corner a session, and reports the worst setup slack at SS and
 hold slack at FF of the paths that end in each pipeline stage of the tile,
 in each unit of the top and at each port group. The full tables are in
 ``doc/stage_margin.rst``. The following table gives the tile's stages
-(run ``rast_signoff_76db317``), mode func.
+(run ``rast_signoff_d7f9162``), mode func.
 
 ========== ===================== ============ =========== ===========
 Stages     Contents              Setup SS     Hold FF     Fails at
@@ -420,20 +422,20 @@ Stages     Contents              Setup SS     Hold FF     Fails at
 ========== ===================== ============ =========== ===========
 
 The following table gives the top's units and port groups whose setup slack
-at SS lies under 170 ps, run ``rast_signoff_76db317``, mode func.
+at SS lies under 170 ps, run ``rast_signoff_d7f9162``, mode func.
 
 ==================== ============ =========== ===========
 Endpoints            Setup SS     Hold FF     Fails at
 ==================== ============ =========== ===========
-``u_setup``          13.7 ps      11.8 ps     1.1 GHz
+``u_setup``          13.7 ps      12.2 ps     1.1 GHz
 ``u_traverser``      15.8 ps      12.4 ps     1.1 GHz
-``u_issue``          16.9 ps      13.4 ps     1.1 GHz
-``u_tri_queue``      40.5 ps      10.8 ps     1.1 GHz
-triangle inputs      40.5 ps      10.8 ps     1.1 GHz
-``u_broadcast``      68.2 ps      8.1 ps      1.1 GHz
-coverage outputs     106.8 ps     18.7 ps     1.2 GHz
-``rast_tile`` pins   146.8 ps     18.0 ps     1.2 GHz
-scan inputs          146.8 ps     18.0 ps     1.2 GHz
+``u_issue``          16.4 ps      13.4 ps     1.1 GHz
+``u_tri_queue``      36.7 ps      11.1 ps     1.1 GHz
+triangle inputs      36.7 ps      11.1 ps     1.1 GHz
+``u_broadcast``      68.0 ps      8.3 ps      1.1 GHz
+coverage outputs     149.2 ps     31.9 ps     1.2 GHz
+``rast_tile`` pins   168.9 ps     27.9 ps
+scan inputs          168.9 ps     22.2 ps
 ==================== ============ =========== ===========
 
 The last column gives the lowest grade of 1.0, 1.1 and 1.2 GHz at which the
@@ -442,17 +444,16 @@ Every group meets 1.0 GHz. A grade of 1.1 GHz needs 90.9 ps of slack, so it
 is limited in the tile by stages 2 to 8 and 14 to 16, and in the top by
 setup, the traverser, the issue unit, the triangle queue with its input
 port and the broadcast copies. A grade of 1.2 GHz needs 166.7 ps and adds
-stages 12 and 13, the coverage outputs and the inputs of the tiles, whose
-worst paths come from ``scan_in``. The tile's port budgets are shares of
-the period and would shrink with it, so its port groups give no firm figure
-for a faster grade.
+stages 12 and 13 and the coverage outputs. The tile's port budgets are
+shares of the period and would shrink with it, so its port groups give no
+firm figure for a faster grade.
 
 The top's figures read the SPEF of the layout flow and agree with the
 flow's final report (``build/top/final/timing_func.txt``), which reads a
-setup slack of +13.7 ps at SS in ``u_setup`` and a hold slack of +8.1 ps at
+setup slack of +13.7 ps at SS in ``u_setup`` and a hold slack of +8.3 ps at
 FF on a scan path between two ``u_broadcast`` registers. Sign-off, with its
-own extraction, reads a setup slack of +16.3 ps at SS in the traverser and
-the same hold slack of +8.1 ps at FF. For the tile it reads a setup slack
+own extraction, reads a setup slack of +15.0 ps at SS in ``u_setup`` and
+the same hold slack of +8.3 ps at FF. For the tile it reads a setup slack
 of +57.0 ps at SS, where the flow reads +56.7 ps, and a hold slack of +8.4
 ps at FF. The sign-off figures are the ones that count for the release.
 ``make flat-timing``, which times the top with each tile's own netlist and
