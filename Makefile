@@ -14,6 +14,8 @@ include tb/units/units.mk
 include tb/netlist/netlist.mk
 include flow/flat_timing.mk
 include flow/release.mk
+include flow/handoff.mk
+include flow/drc_draws.mk
 
 # ===========================================================================
 # Sources
@@ -76,7 +78,7 @@ TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*) $(wildcard $
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 .PHONY: all model-check mutants rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
-        tile-final tile-abstract tile-image tile-signoff top-synth top-early eqcheck-tile ci \
+        tile-final tile-abstract tile-image tile-signoff top-synth top-early equiv-tile ci \
         signoff clean-tile handoff
 
 all: tile-place
@@ -538,13 +540,15 @@ define top_view
 	  $(call layout_script,flow/scripts/write_views.tcl,$(HANDOFF)/rast_top/$(1).log)
 endef
 
-# GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF and constraints
+# GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the
+# constraints of each mode as plain SDC (flow/handoff.mk)
 handoff: $(TILE_ABSTRACT)/rast_tile_slow.lib $(TOP_FINAL)/rast_top.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rast_tile $(HANDOFF)/rast_top
-	cp $(TILE_FINAL)/rast_tile.gds $(TILE_FINAL)/rast_tile.v $(TILE_FINAL)/rast_tile.spef $(TILE_SDC) \
+	cp $(TILE_FINAL)/rast_tile.gds $(TILE_FINAL)/rast_tile.v $(TILE_FINAL)/rast_tile.spef \
 	  $(TILE_ABSTRACT)/rast_tile.lef $(TILE_ABSTRACT)/rast_tile_slow.lib $(TILE_ABSTRACT)/rast_tile_typical.lib \
 	  $(TILE_ABSTRACT)/rast_tile_fast.lib $(HANDOFF)/rast_tile/
-	cp $(TOP_FINAL)/rast_top.gds $(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef $(TOP_SDC) $(HANDOFF)/rast_top/
+	cp $(TOP_FINAL)/rast_top.gds $(TOP_FINAL)/rast_top.v $(TOP_FINAL)/rast_top.spef $(HANDOFF)/rast_top/
+	$(handoff_constraints)
 	$(call top_view,typical,$(TYPICAL_LIBS) $(TOP_TILE_VIEWS)/rast_tile_typical.lib)
 	$(call top_view,fast,$(TOP_FAST))
 	$(call top_view,slow,$(TOP_SLOW),VIEW_LEF=$(HANDOFF)/rast_top/rast_top.lef)
@@ -555,7 +559,7 @@ handoff: $(TILE_ABSTRACT)/rast_tile_slow.lib $(TOP_FINAL)/rast_top.gds
 # Equivalence of the placed tile with its RTL
 # ===========================================================================
 
-eqcheck-tile: $(TILE_PLACED)/rast_tile.def
+equiv-tile: $(TILE_PLACED)/rast_tile.def
 	$(call equivalence,rast_tile,$(TILE_RTL),$(TILE_SYNTH),$(TILE_PLACED)/rast_tile.v,$(TILE_BUILD)/equivalence)
 
 # ===========================================================================
@@ -571,11 +575,12 @@ mutants:
 	signoff run signoff/rast_tile.toml --only mutants -j $(THREADS) --out build/signoff/rast_tile.mutants
 	signoff run signoff/rast_top.toml --only mutants -j $(THREADS) --out build/signoff/rast_top.mutants
 
-ci: model-check units rtl-check bench mutants tile-place tile-early top-early eqcheck-tile
+ci: model-check units rtl-check bench mutants tile-place tile-early top-early equiv-tile
 
 # Both levels are built to GDS and their hand-off views, the project's own
 # netlist checks and flat timing run on the final netlists, and then the
-# sign-off command runs whole on each level. Every step runs even after one
+# sign-off command runs whole on each level, whose timing the hand-off
+# constraints must then repeat from the hand-off files alone. Every step runs even after one
 # has failed, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -589,4 +594,5 @@ signoff: tile-final tile-abstract top-final
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	signoff run signoff/rast_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rast_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	test $$status -eq 0

@@ -321,28 +321,29 @@ The current set was written by run ``rast_signoff_d7f9162`` (commit
 d7f9162), both levels from the same build. The following table gives every
 file, how it was made and what it is for.
 
-================================ ================================================ ==========================================
-File                             Made by                                          Use
-================================ ================================================ ==========================================
-``rast_tile/rast_tile.gds``      the layout flow's final step, merged with the    chip assembly, DRC and LVS
-                                 cell layouts
-``rast_tile/rast_tile.v``        the final netlist of the tile layout             flat timing and gate simulation of the
-                                                                                  top with each tile's netlist
-``rast_tile/rast_tile.spef``     extraction of the final tile                     with the tile netlist, as above
-``rast_tile/rast_tile.sdc``      copy of ``constraints/rast_tile.sdc``            timing the tile alone
-``rast_tile/rast_tile.lef``      ``write_abstract_lef`` in the SS session         placement of the tiles in the top
-``rast_tile/rast_tile_*.lib``    ``write_timing_model``, one corner a session     timing of the top with the tiles as
-                                 (``flow/scripts/write_views.tcl``)               blocks
-``rast_top/rast_top.gds``        the top's final step, merged with the tile GDS   chip assembly, DRC and LVS
-``rast_top/rast_top.v``          the final netlist of the top layout              flat timing and gate simulation
-``rast_top/rast_top.spef``       extraction of the final top                      with the top netlist, as above
-``rast_top/rast_top.sdc``        copy of ``constraints/rast_top.sdc``             the budgets of section 8, re-timing the
-                                                                                  block
-``rast_top/rast_top.lef``        ``write_abstract_lef`` in the SS session         chip floorplan and routing (see section 2)
-``rast_top/rast_top_*.lib``      ``write_timing_model`` with the tile views of    chip-level timing, one corner a file
-                                 the same corner, one corner a session
-``rast_top/*.log``               the log of each view session                     the warnings of each view
-================================ ================================================ ==========================================
+================================== ================================================ ==========================================
+File                               Made by                                          Use
+================================== ================================================ ==========================================
+``rast_tile/rast_tile.gds``        the layout flow's final step, merged with the    chip assembly, DRC and LVS
+                                   cell layouts
+``rast_tile/rast_tile.v``          the final netlist of the tile layout             flat timing and gate simulation of the
+                                                                                    top with each tile's netlist
+``rast_tile/rast_tile.spef``       extraction of the final tile                     with the tile netlist, as above
+``rast_tile/rast_tile_func.sdc``   ``write_sdc`` on the final tile database, one    timing the tile alone in each mode
+``rast_tile/rast_tile_shift.sdc``  mode a session (see below)
+``rast_tile/rast_tile.lef``        ``write_abstract_lef`` in the SS session         placement of the tiles in the top
+``rast_tile/rast_tile_*.lib``      ``write_timing_model``, one corner a session     timing of the top with the tiles as
+                                   (``flow/scripts/write_views.tcl``)               blocks
+``rast_top/rast_top.gds``          the top's final step, merged with the tile GDS   chip assembly, DRC and LVS
+``rast_top/rast_top.v``            the final netlist of the top layout              flat timing and gate simulation
+``rast_top/rast_top.spef``         extraction of the final top                      with the top netlist, as above
+``rast_top/rast_top_func.sdc``     ``write_sdc`` on the final top database, one     the budgets of section 8, re-timing the
+``rast_top/rast_top_shift.sdc``    mode a session (see below)                       block in each mode
+``rast_top/rast_top.lef``          ``write_abstract_lef`` in the SS session         chip floorplan and routing (see section 2)
+``rast_top/rast_top_*.lib``        ``write_timing_model`` with the tile views of    chip-level timing, one corner a file
+                                   the same corner, one corner a session
+``rast_top/*.log``                 the log of each view session                     the warnings of each view
+================================== ================================================ ==========================================
 
 The Liberty views are written for SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
 FF (0.77 V, 0 C), each in a session that loads only that corner, because a

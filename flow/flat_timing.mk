@@ -28,7 +28,7 @@ FLAT_CHECK_ARGS  := $(if $(filter 1,$(FLAT_DEVELOPMENT)),--development)
 define flat_session
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_TILE_SPEF=$(4) FLAT_REPORT=$(5)/flat_$(1)_$(2).rpt \
 	FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_TILE_NETLIST=$(TILE_NETLIST) \
-	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) SLOW_LIBS="$(call icg_libs,$(SLOW_LIBS))" FAST_LIBS="$(call icg_libs,$(FAST_LIBS))" \
 	  $(call layout_script,flow/scripts/flat_timing.tcl,$(5)/flat_$(1)_$(2).log)
 endef
 
@@ -36,12 +36,18 @@ endef
 # Flat timing
 # ===========================================================================
 
+# The sequential Liberty files are the copies whose clock gate arcs keep
+# the clock under the modes' case analysis (scripts/icg_liberty.py). With
+# the kit's own files a session on the final top reached 1,373 of its 9,923
+# clk registers in the func mode; flat timing gave the same worst slacks
+# with either on the layout of commit d7f9162, now over every register.
 # Each session times one mode at one corner, as the constraints choose their
 # port reference from every corner loaded. Every session runs even after one
 # has failed, so that the summary shows all of them, and the check then
 # fails on each report that is missing or cut short.
 flat-timing:
 	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	$(icg_liberty)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
@@ -64,6 +70,7 @@ FLAT_NEGATIVE := $(FLAT_BUILD)/negative
 
 flat-timing-negative:
 	rm -rf $(FLAT_NEGATIVE) && mkdir -p $(FLAT_NEGATIVE)/clock $(FLAT_NEGATIVE)/spef
+	$(icg_liberty)
 	sed -e 's/{func 1000.0 /{func 600.0 /' $(FLAT_SDC) > $(FLAT_NEGATIVE)/tight.sdc
 	grep -q '{func 600.0 ' $(FLAT_NEGATIVE)/tight.sdc
 	awk 'BEGIN { count = 0 } \

@@ -42,15 +42,15 @@ MARGIN_ODB_top       = $(TOP_RESULTS)/6_final.odb
 MARGIN_SPEF_top      = $(TOP_FINAL)/rast_top.spef
 MARGIN_SDC_top       = $(TOP_SDC)
 MARGIN_RC_top        = flow/top/parasitics.tcl
-MARGIN_LIBS_top_slow = $(TOP_SLOW)
-MARGIN_LIBS_top_fast = $(TOP_FAST)
+MARGIN_LIBS_top_slow = $(call icg_libs,$(TOP_SLOW))
+MARGIN_LIBS_top_fast = $(call icg_libs,$(TOP_FAST))
 
 MARGIN_ODB_tile       = $(TILE_RESULTS)/6_final.odb
 MARGIN_SPEF_tile      = $(TILE_FINAL)/rast_tile.spef
 MARGIN_SDC_tile       = $(TILE_SDC)
 MARGIN_RC_tile        = flow/tile/parasitics.tcl
-MARGIN_LIBS_tile_slow = $(SLOW_LIBS)
-MARGIN_LIBS_tile_fast = $(FAST_LIBS)
+MARGIN_LIBS_tile_slow = $(call icg_libs,$(SLOW_LIBS))
+MARGIN_LIBS_tile_fast = $(call icg_libs,$(FAST_LIBS))
 
 # $(call margin_session,LEVEL,MODE,CORNER) times one level in one mode at one
 # corner into MARGIN_OUT/LEVEL_MODE_CORNER.rpt
@@ -65,6 +65,7 @@ endef
 # on each report that is missing or cut short.
 stage-margin:
 	rm -rf $(MARGIN_OUT) && mkdir -p $(MARGIN_OUT)
+	$(icg_liberty)
 	status=0; \
 	$(foreach level,$(MARGIN_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  ( $(call margin_session,$(level),$(mode),$(corner)) ) || status=1;))) \

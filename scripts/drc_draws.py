@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# drc_draws.py  Windows, markers and time of sign-off's DRC draws
+# ---------------------------------------------------------------------------
+"""Reads the folders of sign-off runs of the drc check (the whole run's
+folder, or one of 'signoff run ... --only drc --seed N --out FOLDER') and
+lists for each draw its seed, the windows the deck ran on, the markers it
+judged, the stock markers it set apart and the check's time, and then how
+many distinct windows of the die the draws covered together.
+
+Each window is known by the GDS that the draw cut for it (drc/windowN.gds):
+the cut of one window holds the same shapes in every draw, so two drawn
+windows are the same window when their shapes are the same, and the number
+of distinct windows needs no place. A window cut from an empty part of the
+die that holds nothing (in the notch of the L, for one) keeps only the
+die boundary and one stray cell,
+the same in every such window; these are counted apart as empty.
+
+Run with a Python that has the klayout module. Exit status 1 on a draw whose
+report is missing or not understood, whose check did not pass, whose window
+files differ in number from the windows its report names, on two files of
+one draw with the same shapes, or on any judged marker.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+# A window cut from an empty part of the die (the notch, or over nothing)
+# holds only the die boundary and one stray cell of under 100 shapes, the
+# same in every such window, so empty windows can't be told apart
+EMPTY_SHAPES = 100
+NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+
+
+class DrawError(Exception):
+    pass
+
+
+def window_print(path):
+    """Number of shapes and a digest of the geometry of one window GDS"""
+    layout = layout_of(path)
+    top = layout.top_cell()
+    shapes = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in top.shapes(index).each():
+            shapes.append(f"{info.layer}/{info.datatype} {shape}")
+    shapes.sort()
+    digest = hashlib.sha256("\n".join(shapes).encode()).hexdigest()
+    return str(path), len(shapes), digest
+
+
+def layout_of(path):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(path))
+    return layout
+
+
+def read_draw(folder, workers):
+    folder = Path(folder)
+    report_path = folder / "report.json"
+    try:
+        report = json.loads(report_path.read_text())
+        check = report["checks"]["drc"]
+    except (OSError, ValueError, KeyError) as error:
+        raise DrawError(f"{folder}: no drc check in {report_path} ({error})") from None
+    notes = " ".join(check.get("notes", []))
+    match = NOTE.search(notes)
+    if not match:
+        raise DrawError(f"{folder}: the drc notes name no windows: {notes[:120]}")
+    drawn, total = int(match.group(1)), int(match.group(2))
+    figures = check.get("figures", {})
+    try:
+        markers = figures["drc_violations"]["value"]
+        stock = figures["drc_stock_markers"]["value"]
+    except (KeyError, TypeError):
+        raise DrawError(f"{folder}: the drc check has no marker figures") from None
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
+    if len(files) != drawn:
+        raise DrawError(f"{folder}: {len(files)} window files for {drawn} windows")
+    with ProcessPoolExecutor(max_workers=workers) as pool:
+        prints = list(pool.map(window_print, files, chunksize=8))
+    return {
+        "folder": str(folder), "status": check.get("status"), "seconds": check.get("seconds"),
+        "drawn": drawn, "total": total, "markers": markers, "stock": stock, "prints": prints,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("draws", nargs="+", metavar="SEED=FOLDER",
+                        help="a draw's seed (or 'default') and its sign-off folder")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--csv", help="append one row a draw to this file")
+    parser.add_argument("--workers", type=int, default=4)
+    args = parser.parse_args()
+
+    faults = []
+    covered = set()
+    rows = []
+    total = None
+    for item in args.draws:
+        seed, _, folder = item.partition("=")
+        if not folder:
+            parser.error(f"{item}: expected SEED=FOLDER")
+        empty = 0
+        try:
+            draw = read_draw(folder, args.workers)
+        except DrawError as error:
+            faults.append(str(error))
+            continue
+        if draw["status"] != "pass":
+            faults.append(f"seed {seed}: the drc check ended {draw['status']}")
+        if draw["markers"]:
+            faults.append(f"seed {seed}: {draw['markers']} markers")
+        seen = set()
+        for path, count, digest in draw["prints"]:
+            if count <= EMPTY_SHAPES:
+                empty += 1
+                continue
+            if digest in seen:
+                faults.append(f"seed {seed}: {path} repeats another window of the same draw")
+            seen.add(digest)
+        new = len(seen - covered)
+        covered |= seen
+        rows.append((seed, draw["drawn"], draw["total"], len(seen), empty, new, len(covered), draw["markers"],
+                     draw["stock"], draw["seconds"], draw["status"], folder))
+        if total is not None and total != draw["total"]:
+            faults.append(f"seed {seed}: the die has {draw['total']} windows, another draw {total}")
+        total = draw["total"]
+
+    print(f"{'seed':<8} {'windows':>7} {'filled':>6} {'empty':>5} {'new':>4} {'covered':>7} {'markers':>7} "
+          f"{'stock':>7} {'seconds':>8}  status")
+    for seed, drawn, total_row, placed, empty, new, so_far, markers, stock, seconds, status, _ in rows:
+        print(f"{seed:<8} {drawn:>7} {placed:>6} {empty:>5} {new:>4} {so_far:>7} {markers:>7} {stock:>7} "
+              f"{seconds:>8.1f}  {status}")
+    if total:
+        print(f"{args.level}: {len(covered)} distinct windows with shapes of their own, of the die's {total}, "
+              f"drawn at least once by {len(rows)} draws; {sum(row[4] for row in rows)} drawn windows were empty")
+    if args.csv:
+        with open(args.csv, "a") as out:
+            for seed, drawn, total_row, placed, empty, new, so_far, markers, stock, seconds, status, folder in rows:
+                out.write(f"{args.level},{seed},{drawn},{total_row},{placed},{empty},{new},{so_far},{markers},{stock},"
+                          f"{seconds:.1f},{status}\n")
+    for fault in faults:
+        print(f"FAULT {fault}")
+    if faults:
+        print(f"drc-draws: FAIL ({len(faults)} faults)")
+        return 1
+    print("drc-draws: PASS (no judged marker in any draw)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
