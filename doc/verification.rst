@@ -251,7 +251,36 @@ constraints take their port reference from every register, the tiles'
 included, so port paths read about 25 ps tighter there than at the top level
 alone. ``tests/test_flat_timing.py`` tests the report check, and
 ``make flat-timing-negative`` shows the check failing on a tightened clock
-and on a tile SPEF for another netlist.
+and on a tile SPEF for another netlist. Since release 1.1 the sessions read
+copies of the kit's sequential Liberty whose clock gate arcs keep the clock
+under the modes' case analysis (``scripts/icg_liberty.py``); the worst
+slacks on the layout of commit d7f9162 were the same as with the kit's own
+files.
+
+Hand-off timing
+===============
+
+``make handoff-timing`` reads each level's hand-off SDC of each mode into a
+fresh OpenSTA session with only the hand-off netlist, SPEF and Liberty, and
+holds setup at SS and hold at FF to sign-off's figures of the same build
+within 2 ps; it also fails on an input without an input delay (the two
+reset inputs, bounded by a maximum delay from the pin, aside), an
+unconstrained endpoint (the two endpoints that only those inputs reach
+aside), a driver with loads and no parasitics, and a hand-off SPEF that
+differs from the parasitics sign-off timed. ``make handoff-timing-negative``
+shows the check failing on a copy of the tile's func SDC without the two
+input delays of ``bc_data[7]`` and on a copy of the tile's SPEF with one
+net's capacitance changed (run on a build with the layout of run
+``rast_signoff_d7f9162``, 24 December 2026: both refused).
+
+DRC draws
+=========
+
+``make drc-draws-summary`` (``scripts/drc_draws.py``) counts the windows,
+markers and time of each sign-off DRC draw and the distinct windows they
+covered; ``make drc-draws-negative`` shows it failing on a copy of a tile
+draw whose report counts one marker and on a copy without one window file
+(both refused). The draws are recorded in ``runs/rast_drc_draws.rst``.
 
 Mutants
 =======

@@ -32,7 +32,8 @@ drc-draws:
 	$(MAKE) --no-print-directory drc-draws-summary || status=1; \
 	test $$status -eq 0
 
-# Windows, markers and time of every draw found, and the windows covered
+# Windows, markers and time of every draw found, and the windows covered;
+# the tile, which has no empty window, is also placed on its grid
 drc-draws-summary:
 	mkdir -p $(DRC_SUMMARY) && rm -f $(DRC_SUMMARY)/draws.csv
 	status=0; \
@@ -42,7 +43,8 @@ drc-draws-summary:
 	  for folder in $$(ls -d $(DRC_DRAWS)/$$level.drc_* 2>/dev/null | grep -v '\.log$$' | sort -V); do \
 	    draws="$$draws $${folder##*.drc_}=$$folder"; \
 	  done; \
-	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level --csv $(DRC_SUMMARY)/draws.csv $$draws \
+	  place=""; test $$level = rast_tile && place=--place; \
+	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level $$place --csv $(DRC_SUMMARY)/draws.csv $$draws \
 	    | tee $(DRC_SUMMARY)/$$level.txt || status=1; \
 	done; \
 	test $$status -eq 0

@@ -14,7 +14,11 @@ windows are the same window when their shapes are the same, and the number
 of distinct windows needs no place. A window cut from an empty part of the
 die that holds nothing (in the notch of the L, for one) keeps only the
 die boundary and one stray cell,
-the same in every such window; these are counted apart as empty.
+the same in every such window; these are counted apart as empty. With
+--place, one file of each distinct window is placed on sign-off's grid of
+10 um from the die's origin (the cell that most of its shapes touch), and
+the cells that no draw holds are listed; a die with empty windows can't be
+placed so.
 
 Run with a Python that has the klayout module. Exit status 1 on a draw whose
 report is missing or not understood, whose check did not pass, whose window
@@ -25,6 +29,7 @@ one draw with the same shapes, or on any judged marker.
 import argparse
 import hashlib
 import json
+import math
 import re
 import sys
 from concurrent.futures import ProcessPoolExecutor
@@ -34,6 +39,9 @@ from pathlib import Path
 # holds only the die boundary and one stray cell of under 100 shapes, the
 # same in every such window, so empty windows can't be told apart
 EMPTY_SHAPES = 100
+# Sign-off's windows are 10 um squares from the die's origin, the last
+# column and row cut by the die's edge
+WINDOW_UM = 10.0
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
@@ -53,6 +61,32 @@ def window_print(path):
     shapes.sort()
     digest = hashlib.sha256("\n".join(shapes).encode()).hexdigest()
     return str(path), len(shapes), digest
+
+
+def window_cell(path):
+    """The 10 um grid cell (from the die's origin) that most shapes of one
+    window GDS touch; every shape of the cut touches its own window"""
+    layout = layout_of(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    columns = math.ceil(round(die.right / WINDOW_UM, 6))
+    rows = math.ceil(round(die.top / WINDOW_UM, 6))
+    counts = {}
+    edge = 0.001
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            if box.width() >= die.width() / 2 or box.height() >= die.height() / 2:
+                continue
+            for column in range(max(0, int((box.left + edge) / WINDOW_UM)),
+                                min(columns - 1, int((box.right - edge) / WINDOW_UM)) + 1):
+                for row in range(max(0, int((box.bottom + edge) / WINDOW_UM)),
+                                 min(rows - 1, int((box.top - edge) / WINDOW_UM)) + 1):
+                    counts[(column, row)] = counts.get((column, row), 0) + 1
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    if not ranked or (len(ranked) > 1 and ranked[1][1] == ranked[0][1]):
+        return str(path), (columns, rows), None
+    return str(path), (columns, rows), ranked[0][0]
 
 
 def layout_of(path):
@@ -100,10 +134,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--csv", help="append one row a draw to this file")
     parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--place", action="store_true",
+                        help="also place one file of each distinct window on the 10 um grid and list the "
+                             "grid cells that no draw holds (for a die without empty windows)")
     args = parser.parse_args()
 
     faults = []
     covered = set()
+    first = {}
     rows = []
     total = None
     for item in args.draws:
@@ -128,6 +166,7 @@ def main():
             if digest in seen:
                 faults.append(f"seed {seed}: {path} repeats another window of the same draw")
             seen.add(digest)
+            first.setdefault(digest, path)
         new = len(seen - covered)
         covered |= seen
         rows.append((seed, draw["drawn"], draw["total"], len(seen), empty, new, len(covered), draw["markers"],
@@ -144,7 +183,26 @@ def main():
     if total:
         print(f"{args.level}: {len(covered)} distinct windows with shapes of their own, of the die's {total}, "
               f"drawn at least once by {len(rows)} draws; {sum(row[4] for row in rows)} drawn windows were empty")
+    if args.place and first:
+        with ProcessPoolExecutor(max_workers=args.workers) as pool:
+            placed = list(pool.map(window_cell, sorted(first.values()), chunksize=4))
+        cells = {}
+        for path, (columns, rows_count), cell in placed:
+            if cell is None:
+                faults.append(f"{path} can't be placed on the grid")
+                continue
+            if cell in cells:
+                faults.append(f"{path} and {cells[cell]} both place in grid cell {cell}")
+            cells[cell] = path
+        missing = [(column, row) for row in range(rows_count) for column in range(columns) if (column, row) not in cells]
+        print(f"{args.level}: {len(cells)} distinct windows placed on the {columns} x {rows_count} grid; "
+              f"never drawn: " + (", ".join(f"({column}, {row}) at x {column * WINDOW_UM:g} um, "
+                                            f"y {row * WINDOW_UM:g} um" for column, row in missing) or "none"))
     if args.csv:
+        if not Path(args.csv).exists() or Path(args.csv).stat().st_size == 0:
+            Path(args.csv).write_text("# Generated by scripts/drc_draws.py (make drc-draws-summary)\n"
+                                      "level,seed,windows,die_windows,filled,empty,new,covered,markers,"
+                                      "stock_markers,seconds,status\n")
         with open(args.csv, "a") as out:
             for seed, drawn, total_row, placed, empty, new, so_far, markers, stock, seconds, status, folder in rows:
                 out.write(f"{args.level},{seed},{drawn},{total_row},{placed},{empty},{new},{so_far},{markers},{stock},"
