@@ -15,15 +15,18 @@ unit. The ports and registers are specified in the interface specification,
 and the inside of the block in the block specification.
 
 Every figure names the run that made it. The figures come from run
-``rast_signoff_d7f9162``, in which ``make signoff`` built both levels from a
-clean checkout of one commit and ran both through sign-off, the top with the tile views
-of the same build. The following table gives the run of each level.
+``rast_signoff_ce2a236``, in which ``make signoff`` built both levels from a
+clean checkout of one commit (release 1.1) and ran both through sign-off, the
+top with the tile views of the same build. Its final layouts and sign-off
+figures equal those of run ``rast_signoff_d7f9162`` (commit d7f9162), on
+which the figures of this datasheet were first read. The following table
+gives the run of each level.
 
 ============= ========================= =======
 Level         Run                       Commit
 ============= ========================= =======
-``rast_top``  ``rast_signoff_d7f9162``  d7f9162
-``rast_tile`` ``rast_signoff_d7f9162``  d7f9162
+``rast_top``  ``rast_signoff_ce2a236``  ce2a236
+``rast_tile`` ``rast_signoff_ce2a236``  ce2a236
 ============= ========================= =======
 
 Sign-off passed every check that applies to the tile. It ended OPEN on the
@@ -37,7 +40,7 @@ Outline
 
 The die is the L polygon itself, so no cell, wire or pin of the block lies
 in the notch. The following table gives its corners in um, counter-clockwise
-from the origin, as the final DEF of run ``rast_signoff_d7f9162`` gives them.
+from the origin, as the final DEF of run ``rast_signoff_ce2a236`` gives them.
 
 ====== ========= =========
 Corner x (um)    y (um)
@@ -66,7 +69,7 @@ unit's cells and wires.
 The tiles stand in four groups of 2 x 2, each turned so that the pin corner
 of every tile faces the channel crossing at the group's centre, where the
 group's broadcast copies are placed. The following table gives the
-placements of run ``rast_signoff_d7f9162`` (origin of each instance in the
+placements of run ``rast_signoff_ce2a236`` (origin of each instance in the
 DEF). Every pin of each tile is listed with its edge, layer and R0
 coordinates in ``doc/tile_pins.csv``, written by ``scripts/tile_pins.py``
 (``make tile-pins``).
@@ -88,7 +91,7 @@ Pins
 
 Every signal pin of the block lies on the outline of the L. The following
 table gives the edge, layer and extent of each port group in the final DEF
-of run ``rast_signoff_d7f9162``.
+of run ``rast_signoff_ce2a236``.
 
 ==================================================== ======================= ===== ==================
 Ports                                                Edge                    Layer Extent (um)
@@ -115,7 +118,7 @@ Bumps
 The supply enters through flip-chip bumps on M9. The pads are 16 um square
 on a lattice of 25 um, VDD and VSS alternating in both directions, so each
 rail repeats every 50 um and the two rails are staggered. Run
-``rast_signoff_d7f9162`` places 271 pads over the L. The sign-off drop
+``rast_signoff_ce2a236`` places 271 pads over the L. The sign-off drop
 analysis feeds the block at 1,200 VDD and 1,185 VSS points on the M9 straps
 under the pads (``signoff/rast_top_bumps.toml``, written by the top flow's
 bump step).
@@ -148,8 +151,8 @@ share and the drop measured on the workload.
 ========== ====== =========================== ==========================
 Level      Share  Measured                    Run
 ========== ====== =========================== ==========================
-Tile       0.5%   0.145% VDD, 0.237% VSS      ``rast_signoff_d7f9162``
-Top        1.5%   0.849% VDD, 0.883% VSS      ``rast_signoff_d7f9162``
+Tile       0.5%   0.145% VDD, 0.237% VSS      ``rast_signoff_ce2a236``
+Top        1.5%   0.849% VDD, 0.883% VSS      ``rast_signoff_ce2a236``
 ========== ====== =========================== ==========================
 
 Both levels meet their shares on both rails, and the two drops add up to
@@ -163,7 +166,7 @@ Power
 
 On the sustained workload of the top testbench the block draws 159.3 mW at
 1.0 GHz in mode func at the TT corner (sign-off power check, run
-``rast_signoff_d7f9162``). This is 0.93 W/mm2 over the L. Sign-off counts
+``rast_signoff_ce2a236``). This is 0.93 W/mm2 over the L. Sign-off counts
 each tile with the 8.93 mW of the tile's own workload, so the 16 tiles
 account for 142.9 mW and the top logic for 16.4 mW. The activity comes from
 a simulation without cell delays, so glitch power is not included.
@@ -175,7 +178,7 @@ The block has two clocks, asynchronous to each other. The following table
 gives each clock port with its frequency and the insertion delay of the
 block's own tree from the port to the registers, the mean arrival over the
 registers at the rising edge (``make stage-margin`` on the final database, run
-``rast_signoff_d7f9162``).
+``rast_signoff_ce2a236``).
 
 ================= ===== ========= ========== ========== =============================
 Port              Mode  Frequency Latency SS Latency FF Sinks
@@ -199,7 +202,7 @@ towards the middle of the captures of the group's four tiles, so that every
 single copy launches within 15 ps of the capture at the first stage of each
 tile it feeds (block specification, top clock tree). The following table
 gives the tile clock report of the final database at FF by group
-(``build/top/final/tile_clock.txt``, run ``rast_signoff_d7f9162``). The
+(``build/top/final/tile_clock.txt``, run ``rast_signoff_ce2a236``). The
 offset is the centre of the copies' launch less the tile's capture, and the
 worst copy is the single copy that lies farthest from that capture.
 
@@ -248,7 +251,7 @@ the outputs during reset.
 The constraints bound the path from each reset pin to its synchronizers by
 one ``clk`` period (1.0 ns) and remove its hold check. At SS the reset paths
 meet that bound by 946.8 ps (``rst_n``) and 945.0 ps (``presetn``), run
-``rast_signoff_d7f9162``.
+``rast_signoff_ce2a236``.
 
 Scan
 ====
@@ -257,7 +260,7 @@ The block has 304 scan chains, each entering at its bit of ``scan_in`` and
 leaving at its bit of ``scan_out``, all shifted at 100 MHz with ``scan_en``
 high. The following table gives the chains of each level, as the scan
 check of each final database and the chain trace of ``make netsim`` give
-them (run ``rast_signoff_d7f9162``).
+them (run ``rast_signoff_ce2a236``).
 
 =========== ================== ============ ============= ======= ========
 Chains      Place              Clock        Scan flops    Longest Shortest
@@ -306,19 +309,21 @@ APB outputs                                          ``pclk``                   
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
 5 fF. Paths between ``clk`` and ``pclk`` end on synchronizers or on data
 held by a four-phase handshake and are bounded by one ``clk`` period with no
-hold check. The constraints name the mode through ``SIGNOFF_MODE`` (``func``
-or ``shift``) and source the SDC helper of the sign-off installation, which
-picks the reference register at the mean arrival.
+hold check. The project's constraints name the mode through
+``SIGNOFF_MODE`` (``func`` or ``shift``) and source the SDC helper of the
+sign-off installation, which picks the reference register at the mean
+arrival. The hand-off SDC of each mode (section 9) holds the same budgets
+with the reference register named, and needs neither.
 
-The margins at the ports on run ``rast_signoff_d7f9162`` are given in
+The margins at the ports on run ``rast_signoff_ce2a236`` are given in
 section 11.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels into ``build/handoff``.
-The current set was written by run ``rast_signoff_d7f9162`` (commit
-d7f9162), both levels from the same build. The following table gives every
+The current set was written by run ``rast_signoff_ce2a236`` (commit
+ce2a236, release 1.1), both levels from the same build. The following table gives every
 file, how it was made and what it is for.
 
 ================================== ================================================ ==========================================
@@ -357,10 +362,105 @@ views model them. Note that ``write_timing_model`` leaves out exceptions
 with ``-through`` or ``-to`` (a warning in each top view's log), so the top
 views can be tighter than the block's own timing.
 
-The SPEF of the current set comes from the layout flow's extraction of the
-final DEF, on which the flow's final report reads +13.7 ps of setup slack at
-SS and +8.3 ps of hold slack at FF. Sign-off extracts its own parasitics
-from the same database and reads +15.0 ps and +8.3 ps (section 11).
+Parasitics
+----------
+
+The kit has one RC set (``rcx_patterns.rules``, one process corner), and
+sign-off times that one set at SS, TT and FF alike. The SPEF of each level
+is therefore one file for every corner. It is made by
+``flow/scripts/extract_spef.tcl``: OpenROAD's ``extract_parasitics`` on the
+final DEF with those rules and the platform's cut resistances (V1 to V9).
+These are the parasitics that sign-off timed: ``make handoff-timing``
+compares each hand-off SPEF with sign-off's own extraction of the same
+database at each of its three corners, and on run ``rast_signoff_ce2a236`` both
+levels' files equal sign-off's at every corner line for line, but for the
+``*DATE`` line.
+
+Constraints of each mode
+------------------------
+
+``make handoff`` writes one SDC for each mode of each level
+(``flow/scripts/write_handoff_sdc.tcl``, ``flow/handoff.mk``). An OpenROAD
+session reads the final DEF with its SPEF and the Liberty files of SS, TT
+and FF together, reads the project's constraints with the mode set as
+sign-off sets it (``SIGNOFF_MODE``), with the clock tree built and the
+clocks propagated, and then writes what the timer holds with
+``write_sdc``: clocks, uncertainty, propagated clocks, derates, the case
+analysis on ``scan_en``, drivers, loads, every port delay with its
+reference register (``-reference_pin``), and the maximum-delay and
+false-path exceptions. The files need neither the SDC helper of the
+sign-off installation nor ``SIGNOFF_MODE``. Times are in ps and
+capacitances in fF, the units of the kit's Liberty files.
+
+A chip team's timer needs three settings that an SDC does not carry, and
+that sign-off uses: on-chip variation analysis, recovery and removal
+checks, and clock gating checks (in OpenSTA ``set_operating_conditions
+-analysis_type on_chip_variation``, ``sta_recovery_removal_checks_enabled``
+and ``sta_gated_clock_checks_enabled``). The kit's sequential Liberty files
+give the clock gates' CLK to GCLK arcs the condition ``(ENA) + (!ENA *
+SE)``, and under the case analysis of either mode OpenSTA then disables
+those arcs, so the clock stops at the clock gates: with the kit's own files
+the session above reached 1,373 of the top's 9,923 ``clk`` registers in the
+func mode. Sign-off times with that condition removed, and so do the
+project's sessions, on copies that ``scripts/icg_liberty.py`` writes into
+the build folder. A chip team that reads the kit's files must do the same.
+
+The port budgets count from the register nearest the mean clock arrival.
+The session resolves it with all three corners loaded, so one register
+serves every corner; sign-off times one corner a session and may name
+another register at each. The following table gives the register of each
+level and clock and its distance from the mean arrival at each corner, on
+run ``rast_signoff_ce2a236``. A port path's slack can therefore differ from
+sign-off's by at most about twice that distance.
+
+============= ======== ========================================= ========= ======== ======== ========
+Level         Clock    Reference register                        Registers SS       TT       FF
+============= ======== ========================================= ========= ======== ======== ========
+``rast_tile`` ``clk``  ``u_value.k_factor_s3[16]$_DFF_P_/CLK``   3,423     -0.09 ps +0.05 ps -0.06 ps
+``rast_top``  ``clk``  ``u_collector.out_data_q[7]$_DFF_P_/CLK`` 9,923     +0.09 ps +0.07 ps -0.07 ps
+``rast_top``  ``pclk`` ``u_cdc.config_hold_q[46]$_DFFE_PP_/CLK`` 193       -0.11 ps +0.02 ps +0.10 ps
+============= ======== ========================================= ========= ======== ======== ========
+
+Both modes of a level name the same registers. The registers column gives
+how many registers the mean is taken over; clock gates and the tiles are
+not counted as registers.
+
+``make handoff-timing`` reads each hand-off SDC into a fresh OpenSTA
+session (``flow/scripts/handoff_timing.tcl``) with only the hand-off
+netlist and SPEF of its level and the Liberty files of one corner (for the
+top, the tile's hand-off views), times setup at SS and hold at FF, and
+holds each figure to sign-off's of the same build within 2 ps
+(``scripts/check_handoff_sdc.py``). Each session also fails on an input
+without an input delay, an unconstrained endpoint, or a driver with loads
+that lacks parasitics. The following table gives its figures on run
+``rast_signoff_ce2a236`` beside sign-off's; the worst port column gives the worst
+slack of a path that starts or ends at a port.
+
+============= ===== =========== ============= ============= ========== =============
+Level         Mode  Check       Hand-off      Sign-off      Difference Worst port
+============= ===== =========== ============= ============= ========== =============
+``rast_tile`` func  setup at SS +56.981 ps    +56.981 ps    0.000 ps   +204.434 ps
+``rast_tile`` func  hold at FF  +8.373 ps     +8.373 ps     0.000 ps   +10.379 ps
+``rast_tile`` shift setup at SS +3,804.434 ps +3,804.530 ps -0.096 ps  +3,804.434 ps
+``rast_tile`` shift hold at FF  +8.373 ps     +8.373 ps     0.000 ps   +10.379 ps
+``rast_top``  func  setup at SS +15.009 ps    +15.009 ps    0.000 ps   +36.633 ps
+``rast_top``  func  hold at FF  +8.295 ps     +8.295 ps     0.000 ps   +11.051 ps
+``rast_top``  shift setup at SS +6,702.920 ps +6,702.810 ps +0.110 ps  +6,702.920 ps
+``rast_top``  shift hold at FF  +8.295 ps     +8.295 ps     0.000 ps   +11.051 ps
+============= ===== =========== ============= ============= ========== =============
+
+The differences of 0.1 ps or less lie on port paths and are the distance of
+the reference register from sign-off's at that corner. The two reset inputs
+``rst_n`` and ``presetn`` carry no input delay by design: the constraints
+bound them by a maximum delay from the pin. The timer then starts no timed
+path at them toward the first flops of two reset synchronizers
+(``u_cdc.u_apb_reset.meta_q`` and ``u_cdc.u_core_reset.meta_q``), which it
+reports as unconstrained; the check lists these two inputs and two
+endpoints apart and accepts no other. ``make handoff-timing-negative``
+shows the check failing on a copy of the tile's func SDC without the two
+input delays of ``bc_data[7]`` (one input without delay, one unconstrained
+endpoint) and on a copy of the tile's SPEF with one net's capacitance
+changed.
 
 Broadcast cloning
 =================
@@ -370,7 +470,7 @@ that no register or copy drives more than the four tiles of its group.
 ``scripts/clone_record.py`` (``make clone-record``) lists every copy of the
 final netlist with its group, place and tile pins in
 ``doc/clone_record.csv``. The following table gives its figures for run
-``rast_signoff_d7f9162``.
+``rast_signoff_ce2a236``.
 
 ================================================ ===========
 Figure                                           Value
@@ -392,7 +492,7 @@ crossing and 25 um of each channel arm. The low four bits of each edge step
 get no register and are tied at the tile pins, 24 pins on each tile.
 ``make top-clones`` holds every copy of the final netlist to its register's
 data and clock gate (``build/top/final/clones.txt``, 1,452 suffixed copies
-of 483 registers and one clock gate, no fault, run ``rast_signoff_d7f9162``).
+of 483 registers and one clock gate, no fault, run ``rast_signoff_ce2a236``).
 
 The copies of a group hang on 23 to 30 clock buffers, and the ECO step
 balances them against their tiles. Their spread at FF and the distance of
@@ -406,7 +506,7 @@ one mode and corner a session, and reports the worst setup slack at SS and
 hold slack at FF of the paths that end in each pipeline stage of the tile,
 in each unit of the top and at each port group. The full tables are in
 ``doc/stage_margin.rst``. The following table gives the tile's stages
-(run ``rast_signoff_d7f9162``), mode func.
+(run ``rast_signoff_ce2a236``), mode func.
 
 ========== ===================== ============ =========== ===========
 Stages     Contents              Setup SS     Hold FF     Fails at
@@ -423,7 +523,7 @@ Stages     Contents              Setup SS     Hold FF     Fails at
 ========== ===================== ============ =========== ===========
 
 The following table gives the top's units and port groups whose setup slack
-at SS lies under 170 ps, run ``rast_signoff_d7f9162``, mode func.
+at SS lies under 170 ps, run ``rast_signoff_ce2a236``, mode func.
 
 ==================== ============ =========== ===========
 Endpoints            Setup SS     Hold FF     Fails at
@@ -452,9 +552,14 @@ firm figure for a faster grade.
 The top's figures read the SPEF of the layout flow and agree with the
 flow's final report (``build/top/final/timing_func.txt``), which reads a
 setup slack of +13.7 ps at SS in ``u_setup`` and a hold slack of +8.3 ps at
-FF on a scan path between two ``u_broadcast`` registers. Sign-off, with its
-own extraction, reads a setup slack of +15.0 ps at SS in ``u_setup`` and
-the same hold slack of +8.3 ps at FF. For the tile it reads a setup slack
+FF on a scan path between two ``u_broadcast`` registers. Sign-off reads
+the same parasitics (section 9) with its own timing session and reads a
+setup slack of +15.0 ps at SS in ``u_setup``, at ``delta1[2][23]``, and
+the same hold slack of +8.3 ps at FF. Flat timing, in the layout tool's
+timer, reads +14.8 ps at ``delta1[2][23]`` and its worst, +13.7 ps, at
+``product_high[54]``, which sign-off reads above +15.0 ps. The hand-off
+check in plain OpenSTA reads sign-off's figures to within 0.11 ps on the
+same SPEF, so the 1.3 ps lies between the timers, not in the parasitics. For the tile it reads a setup slack
 of +57.0 ps at SS, where the flow reads +56.7 ps, and a hold slack of +8.4
 ps at FF. The sign-off figures are the ones that count for the release.
 ``make flat-timing``, which times the top with each tile's own netlist and

@@ -6,7 +6,7 @@ Denmarkstrait-RAST margin per stage
 
 .. sectnum::
 
-rast_top (run rast_signoff_d7f9162 at commit d7f9162)
+rast_top (run rast_signoff_ce2a236 at commit ce2a236)
 =====================================================
 
 The following table gives the worst slack in ps of the paths that end in each
@@ -55,7 +55,7 @@ Clock     Sinks             Count  SS early  SS mean  SS late  FF early  FF mean
 ``pclk``  registers         193    71.2      78.8     86.2     40.2      44.4     48.6
 ========  ================  =====  ========  =======  =======  ========  =======  =======
 
-rast_tile (run rast_signoff_d7f9162)
+rast_tile (run rast_signoff_ce2a236)
 ====================================
 
 The following table gives the worst slack in ps of the paths that end in each

@@ -53,14 +53,18 @@ default 36      36   36      0       21,577 632
 10      36      0    80      0       21,146 1,597
 11      36      0    80      0       22,420 1,617
 12      36      0    80      0       21,917 1,623
+13      36      0    80      0       21,551 1,144
+14      36      0    80      0       22,139 1,177
+15      36      0    80      0       21,550 1,174
 ======= ======= ==== ======= ======= ====== ========
 
-No draw found a judged marker. The 13 draws covered 80 of the tile's 81
+No draw found a judged marker. The 16 draws covered 80 of the tile's 81
 windows. The one never drawn is the grid cell (8, 4), x 80 to 87.48 um and
-y 40 to 50 um, on the tile's right edge. Thirteen uniform draws of 36 would
-miss a given window with a chance of about 1 in 2,000, so sign-off's
-sampling is not uniform over the windows; its rule was not read.
-TILE_LATER
+y 40 to 50 um, on the tile's right edge. Sixteen uniform draws of 36 would
+miss a given window with a chance of about 1 in 12,000, so sign-off's
+sampling is not uniform over the windows; its rule was not read, and that
+window stays unchecked by the deck. Seeds 13 to 15 ran after the others,
+beside the release runs.
 
 Top
 ===

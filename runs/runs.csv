@@ -60,3 +60,8 @@ rast_signoff_d7f9162,rast_top,placement,-0.0216,-0.149,0.0103,,,,d7f9162 clean c
 rast_signoff_d7f9162,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,d7f9162 clean checkout
 rast_signoff_d7f9162,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,d7f9162 clean checkout (hold before the ECO)
 rast_signoff_d7f9162,rast_top,sign-off,0.0150,0,0.0083,,0,133489.5,d7f9162 clean checkout; SIGNOFF OPEN with rtl open (listed); every broadcast copy within 15 ps
+rast_signoff_ce2a236,rast_tile,sign-off,0.0570,0,0.0084,0,0,4160.6,ce2a236 clean checkout (release 1.1); SIGNOFF PASS; --release PASS
+rast_signoff_ce2a236,rast_top,placement,-0.0216,-0.149,0.0103,,,,ce2a236 clean checkout (release 1.1)
+rast_signoff_ce2a236,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,ce2a236 clean checkout (release 1.1)
+rast_signoff_ce2a236,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,ce2a236 clean checkout (release 1.1) (hold before the ECO)
+rast_signoff_ce2a236,rast_top,sign-off,0.0150,0,0.0083,,0,133489.5,ce2a236 clean checkout (release 1.1); top sign-off rerun alone after an out-of-memory stop; SIGNOFF OPEN with rtl open (listed); hand-off SDC within 0.11 ps of sign-off
