@@ -95,7 +95,11 @@ bars of ``runs/signoff.csv``. Its DRC drew the same 36 windows as the
 whole run, shape for shape.
 
 ``signoff run signoff/rast_top.toml --release --out
-build/signoff/rast_top.release`` on the same build, TOP_RELEASE
+build/signoff/rast_top.release`` on the same build, 09:30 to 10:38 UTC,
+gave SIGNOFF FAIL: 29 checks passed, ``record`` 21 of 21 items within the
+bars of ``runs/signoff.csv``, and ``rtl`` failed on the same 5,772
+differences, since a release allows no open row. Its DRC ran on
+515 of the 2,574 windows (not compared with the whole run's draw).
 
 A run with both ``--record`` and ``--release`` is refused by sign-off
 ("CI and releases compare figures with the record; write it in a run of

@@ -65,3 +65,4 @@ rast_signoff_ce2a236,rast_top,placement,-0.0216,-0.149,0.0103,,,,ce2a236 clean c
 rast_signoff_ce2a236,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,ce2a236 clean checkout (release 1.1)
 rast_signoff_ce2a236,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,ce2a236 clean checkout (release 1.1) (hold before the ECO)
 rast_signoff_ce2a236,rast_top,sign-off,0.0150,0,0.0083,,0,133489.5,ce2a236 clean checkout (release 1.1); top sign-off rerun alone after an out-of-memory stop; SIGNOFF OPEN with rtl open (listed); hand-off SDC within 0.11 ps of sign-off
+rast_signoff_ce2a236,rast_top,release,0.0150,0,0.0083,,0,133489.5,ce2a236 clean checkout (release 1.1); signoff run --release: SIGNOFF FAIL on rtl (29 passed; record 21 of 21)
