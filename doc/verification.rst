@@ -278,9 +278,15 @@ DRC draws
 
 ``make drc-draws-summary`` (``scripts/drc_draws.py``) counts the windows,
 markers and time of each sign-off DRC draw and the distinct windows they
-covered; ``make drc-draws-negative`` shows it failing on a copy of a tile
-draw whose report counts one marker and on a copy without one window file
-(both refused). The draws are recorded in ``runs/rast_drc_draws.rst``.
+covered, also against the windows of earlier draws listed in ``runs/``;
+``make drc-draws-negative`` shows it failing on a copy of a tile draw whose
+report counts one marker, on a copy without one window file, and on a file
+of known windows with a row cut short or from another KLayout version (all
+four refused, 24 December 2026). ``make gds-same`` (``scripts/gds_same.py``)
+compares each level's final GDS with another build's, leaving out only the
+dates; ``make gds-same-negative`` shows it finding a copy of the tile's GDS
+with one coordinate changed different and refusing a copy cut in half
+(both, same day). The draws are recorded in ``runs/rast_drc_draws.rst``.
 
 Mutants
 =======

@@ -15,6 +15,9 @@ DRC_JOBS       ?= 2
 DRC_DRAWS      ?= build/signoff
 DRC_PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 DRC_SUMMARY    ?= build/drc_draws
+# Windows of earlier draws whose folders are gone, as written by an earlier
+# summary (runs/drc_windows.csv); empty to count only the folders found
+DRC_KNOWN      ?=
 
 # $(call drc_draw,LEVEL,SEED) runs one draw into build/signoff/LEVEL.drc_SEED
 define drc_draw
@@ -35,7 +38,7 @@ drc-draws:
 # Windows, markers and time of every draw found, and the windows covered;
 # the tile, which has no empty window, is also placed on its grid
 drc-draws-summary:
-	mkdir -p $(DRC_SUMMARY) && rm -f $(DRC_SUMMARY)/draws.csv
+	mkdir -p $(DRC_SUMMARY) && rm -f $(DRC_SUMMARY)/draws.csv $(DRC_SUMMARY)/windows_*.csv
 	status=0; \
 	for level in rast_tile rast_top; do \
 	  draws=""; \
@@ -44,7 +47,8 @@ drc-draws-summary:
 	    draws="$$draws $${folder##*.drc_}=$$folder"; \
 	  done; \
 	  place=""; test $$level = rast_tile && place=--place; \
-	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level $$place --csv $(DRC_SUMMARY)/draws.csv $$draws \
+	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level $$place --csv $(DRC_SUMMARY)/draws.csv \
+	    --windows $(DRC_SUMMARY)/windows_$$level.csv $(foreach known,$(DRC_KNOWN),--known $(known)) $$draws \
 	    | tee $(DRC_SUMMARY)/$$level.txt || status=1; \
 	done; \
 	test $$status -eq 0
@@ -54,7 +58,8 @@ drc-draws-summary:
 # ===========================================================================
 
 # The summary must refuse a copy of a tile draw whose report counts one
-# marker, and a copy that lacks one of its window files.
+# marker, a copy that lacks one of its window files, a file of known windows
+# with a row cut short and one written by another KLayout version.
 DRC_NEGATIVE := $(DRC_SUMMARY)/negative
 DRC_NEGATIVE_DRAW ?= $(DRC_DRAWS)/rast_tile.drc_1
 
@@ -66,10 +71,51 @@ drc-draws-negative:
 	  data['checks']['drc']['figures']['drc_violations']['value'] = 1; json.dump(data, open(path, 'w'))" \
 	  $(DRC_NEGATIVE)/marker/report.json
 	rm $(DRC_NEGATIVE)/missing/drc/window0.gds
-	for case in marker missing; do \
-	  $(DRC_PYTHON) scripts/drc_draws.py --level rast_tile bad=$(DRC_NEGATIVE)/$$case > $(DRC_NEGATIVE)/$$case.txt; \
+	$(DRC_PYTHON) scripts/drc_draws.py --level rast_tile --windows $(DRC_NEGATIVE)/known.csv \
+	  good=$(DRC_NEGATIVE_DRAW) > $(DRC_NEGATIVE)/known.txt
+	sed '4s/,[0-9a-f]*$$/,12ab/' $(DRC_NEGATIVE)/known.csv > $(DRC_NEGATIVE)/short_row.csv
+	sed 's/^# klayout .*/# klayout 0.0.0/' $(DRC_NEGATIVE)/known.csv > $(DRC_NEGATIVE)/other_version.csv
+	for case in marker missing short_row other_version; do \
+	  if [ -d $(DRC_NEGATIVE)/$$case ]; then input="bad=$(DRC_NEGATIVE)/$$case"; \
+	  else input="--known $(DRC_NEGATIVE)/$$case.csv good=$(DRC_NEGATIVE_DRAW)"; fi; \
+	  $(DRC_PYTHON) scripts/drc_draws.py --level rast_tile $$input > $(DRC_NEGATIVE)/$$case.txt; \
 	  test $$? -eq 1 || { cat $(DRC_NEGATIVE)/$$case.txt; echo "drc-draws-negative: the summary passed the $$case case"; exit 1; }; \
 	done
 	grep -F 'FAULT seed bad: 1 markers' $(DRC_NEGATIVE)/marker.txt
 	grep -E 'FAULT .*: 35 window files for 36 windows' $(DRC_NEGATIVE)/missing.txt
-	echo "drc-draws-negative: PASS (the summary refused both bad draws)"
+	grep -E 'FAULT .*short_row.csv:4: row not understood' $(DRC_NEGATIVE)/short_row.txt
+	grep -E 'FAULT .*other_version.csv: written with KLayout 0.0.0' $(DRC_NEGATIVE)/other_version.txt
+	echo "drc-draws-negative: PASS (the summary refused the two bad draws and the two bad files of known windows)"
+
+# ===========================================================================
+# Same layout in another build
+# ===========================================================================
+# The draws ran on one build; a clean build of the same commit writes its GDS
+# at another time. 'make gds-same GDS_OTHER=OTHER/build' compares each level's
+# final GDS with that build's, dates left out (scripts/gds_same.py).
+GDS_OTHER ?=
+
+.PHONY: gds-same gds-same-negative
+gds-same:
+	test -n "$(GDS_OTHER)" || { echo "gds-same: set GDS_OTHER to the other build folder"; exit 1; }
+	status=0; \
+	for level in tile top; do \
+	  python3 scripts/gds_same.py build/$$level/final/rast_$$level.gds $(GDS_OTHER)/$$level/final/rast_$$level.gds || status=1; \
+	done; \
+	test $$status -eq 0
+
+# The comparison must find a copy of the tile's GDS with one coordinate
+# changed different, and refuse a copy cut short.
+GDS_NEGATIVE := $(DRC_SUMMARY)/gds_negative
+gds-same-negative:
+	rm -rf $(GDS_NEGATIVE) && mkdir -p $(GDS_NEGATIVE)
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); offset = 0; \
+	  exec('while data[offset + 2] != 0x10: offset += int.from_bytes(data[offset:offset + 2], \"big\")'); \
+	  data[offset + 7] ^= 1; open(sys.argv[2], 'wb').write(data); open(sys.argv[3], 'wb').write(data[:len(data) // 2])" \
+	  build/tile/final/rast_tile.gds $(GDS_NEGATIVE)/moved.gds $(GDS_NEGATIVE)/short.gds
+	python3 scripts/gds_same.py build/tile/final/rast_tile.gds $(GDS_NEGATIVE)/moved.gds > $(GDS_NEGATIVE)/moved.txt; \
+	  test $$? -eq 1 || { cat $(GDS_NEGATIVE)/moved.txt; echo "gds-same-negative: a moved shape passed"; exit 1; }
+	python3 scripts/gds_same.py build/tile/final/rast_tile.gds $(GDS_NEGATIVE)/short.gds > $(GDS_NEGATIVE)/short.txt; \
+	  test $$? -eq 2 || { cat $(GDS_NEGATIVE)/short.txt; echo "gds-same-negative: a cut stream passed"; exit 1; }
+	cat $(GDS_NEGATIVE)/moved.txt $(GDS_NEGATIVE)/short.txt
+	echo "gds-same-negative: PASS (a moved shape is different, a cut stream is refused)"

@@ -8,15 +8,27 @@ Runs
 ====
 
 Sign-off's ``drc`` runs the flow's KLayout deck on a sample of each die's
-10 um windows: 36 of the tile's 81 and 515 of the top's 2,574. Each further
-draw is ``signoff run signoff/LEVEL.toml --only drc --seed N -j 2 --out
-build/signoff/LEVEL.drc_N`` (``make drc-draws``) on the final GDS of the
-build of run ``rast_signoff_d7f9162``, a clean clone of commit d7f9162. The
-final DEF and netlists of the release run ``rast_signoff_ce2a236`` are the
-same as that build's, line for line but for the date, so the draws hold for
-the release's layout too. The draws ran side by side on 24 December 2026,
-each on 2 cores and most at a low priority beside other runs, so their
-times are no measure of the deck alone.
+10 um windows: 36 of the tile's 81 and 515 of the top's 2,574 (sign-off's
+layout help: 36 windows or a fifth of the die, whichever is more). Each
+further draw is ``signoff run signoff/LEVEL.toml --only drc --seed N -j J
+--out build/signoff/LEVEL.drc_N`` (``make drc-draws``) on the final GDS of
+the build of run ``rast_signoff_d7f9162``, a clean clone of commit d7f9162.
+
+The final GDS of that build and of the release run ``rast_signoff_ce2a236``
+(a clean clone of commit ce2a236) are the same layout: ``make gds-same
+GDS_OTHER=...`` (``scripts/gds_same.py``), run on 24 December 2026, found
+both levels' streams equal record for record but for the dates of BGNLIB
+and BGNSTR (tile 3,679,436 records in 139 cells, top 18,074,254 records in
+230 cells). The draws therefore hold for the release's layout.
+``make gds-same-negative`` shows the comparison finding a copy of the
+tile's GDS with one coordinate changed different and refusing a copy cut
+in half (both, same day).
+
+The draws of the first session (tile seeds 1 to 15) ran side by side, each
+on 2 cores and most at a low priority beside other runs, so their times are
+no measure of the deck alone. In the second session, on 24 December 2026
+from 14:10 UTC, the top's seeds 1 and 2 ran one after the other on 14 cores
+with nothing else but tile seeds 16 and 17, which ran on the fifteenth core.
 
 ``make drc-draws-summary`` (``scripts/drc_draws.py``) reads each draw's
 report and window files. ``runs/drc_draws.csv`` is its output for these
@@ -24,10 +36,16 @@ draws, generated and copied here unchanged. A window is told apart from
 another by its shapes, and a window cut from an empty part of the die,
 which holds only the die boundary and one stray cell, is counted as empty.
 On the tile, which has no empty window, one file of each distinct window is
-also placed on the 10 um grid. ``make drc-draws-negative`` shows the
-summary failing on a copy of a tile draw whose report counts one marker
-and on a copy without one of its window files (both refused, run on the
-same draws).
+also placed on the 10 um grid. ``runs/drc_windows_rast_tile.csv`` and
+``runs/drc_windows_rast_top.csv``, also the summary's output copied
+unchanged, list each filled window of each draw
+with the digest of its shapes (KLayout 0.30.12), so that later draws can be
+counted against these without their folders (``DRC_KNOWN``).
+``make drc-draws-negative`` shows the summary failing on a copy of a tile
+draw whose report counts one marker, on a copy without one of its window
+files, and on two files of known windows, one with a row cut short and one
+that names another KLayout version (all four refused, run 24 December
+2026).
 
 Tile
 ====
@@ -56,32 +74,47 @@ default 36      36   36      0       21,577 632
 13      36      0    80      0       21,551 1,144
 14      36      0    80      0       22,139 1,177
 15      36      0    80      0       21,550 1,174
+16      36      0    80      0       21,495 2,384
+17      36      0    80      0       22,277 2,536
 ======= ======= ==== ======= ======= ====== ========
 
-No draw found a judged marker. The 16 draws covered 80 of the tile's 81
+No draw found a judged marker. The 18 draws covered 80 of the tile's 81
 windows. The one never drawn is the grid cell (8, 4), x 80 to 87.48 um and
-y 40 to 50 um, on the tile's right edge. Sixteen uniform draws of 36 would
-miss a given window with a chance of about 1 in 12,000, so sign-off's
-sampling is not uniform over the windows; its rule was not read, and that
-window stays unchecked by the deck. Seeds 13 to 15 ran after the others,
-beside the release runs.
+y 40 to 50 um, on the tile's right edge. Eighteen uniform draws of 36 would
+miss a given window with a chance of about 1 in 40,000, so sign-off's
+sampling is not uniform over the windows; how it chooses was not read, and
+that window stays unchecked by the deck. Seeds 13 to 15 ran after the
+others, beside the release runs; seeds 16 and 17 ran on one core each.
 
 Top
 ===
 
-The whole run's own draw (seed ``default``) ran the deck on 515 windows:
-450 distinct windows with shapes of their own and 65 empty ones, with no
-judged marker and 314,123 stock markers, in 5,108 s.
+The following table gives each top draw as the tile's table does, with the
+windows cut from empty parts of the die (the notch of the L) apart. The
+first row is the whole run's own draw.
 
-No further draw of the top completed. A top window took about 110 to
-125 s of one core here (seed 1: 33 windows on 3 cores in its first 23
-minutes), so one draw of 515 windows costs about 15 to 18 core-hours, and
-the eight draws that were planned about 130 core-hours, more than the
-machine gives in a session beside the release run. Two draws were started
-and did not end: the machine ran out of memory at about 07:20 UTC, when
-these draws, four more tile draws and the release run's sign-off of the
-top ran together, and the kernel stopped that sign-off. The draws made no
-progress after that (seed 1 had run 223 windows, seed 2 39) and were ended;
-the sign-off was run again alone (``runs/rast_signoff_ce2a236.rst``). A stopped draw writes no report, so its windows are not counted.
-The top's DRC evidence is therefore sign-off's own sample of 515 of 2,574
-windows, and the eight further draws stay open.
+======= ======= ====== ===== ==== ======= ======= ======= ========
+Seed    Windows Filled Empty New  Covered Markers Stock   Time (s)
+======= ======= ====== ===== ==== ======= ======= ======= ========
+default 515     450    65    450  450     0       314,123 5,108
+1       515     449    66    161  611     0       314,506 3,768
+2       515     442    73    127  738     0       312,980 3,920
+======= ======= ====== ===== ==== ======= ======= ======= ========
+
+No draw found a judged marker. The three draws covered 738 distinct windows
+with shapes of the die's 2,574; how many of the 2,574 hold shapes was not
+counted. Seeds 1 and 2 took 63 and 65 minutes on 14 cores (the check's
+times; 14:10 to 15:13 and 15:13 to 16:20 UTC), of which about 12 minutes
+went before the deck ran on its first window. Draws of the
+same size overlap far more than uniform draws would: seed 1 repeated 288
+of the whole run's 450 filled windows, so sign-off's sampling favours some
+windows, as the tile's window (8, 4) also shows.
+
+Six of the eight further top draws that were planned stay open. A draw
+costs about one hour of the whole machine, and this session had room for
+two beside its landing. Two draws that an earlier session started beside
+the release run's sign-off of the top did not end: the machine ran out of
+memory at about 07:20 UTC that day, and the kernel stopped that sign-off.
+Their folders were deleted, and their seeds were drawn again here. The
+next draws count against ``runs/drc_windows_rast_top.csv`` with
+``DRC_KNOWN``.

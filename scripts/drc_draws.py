@@ -20,10 +20,20 @@ the same in every such window; these are counted apart as empty. With
 the cells that no draw holds are listed; a die with empty windows can't be
 placed so.
 
+With --windows FILE, each filled window of each draw is written as a row
+(level, seed, window file, digest), so that windows drawn on another
+machine or in another session can be counted later without their folders:
+--known FILE reads such rows (of this level) and counts their windows as
+covered before the draws given. The digest is made from KLayout's text of
+each shape, so rows are comparable only between runs of one KLayout version,
+which the file's header names and --known requires.
+
 Run with a Python that has the klayout module. Exit status 1 on a draw whose
 report is missing or not understood, whose check did not pass, whose window
 files differ in number from the windows its report names, on two files of
-one draw with the same shapes, or on any judged marker.
+one draw with the same shapes, on any judged marker, or on a --known file
+that can't be read, has a row it does not understand or was written by
+another KLayout version.
 """
 
 import argparse
@@ -89,6 +99,42 @@ def window_cell(path):
     return str(path), (columns, rows), ranked[0][0]
 
 
+def klayout_version():
+    import klayout.db as db
+
+    return db.__version__
+
+
+def read_known(path, level):
+    """Digests of the windows that earlier draws of this level covered, and their seeds"""
+    digests = set()
+    seeds = []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise DrawError(f"{path}: can't be read ({error})") from None
+    version = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("# klayout "):
+            version = line[len("# klayout "):].strip()
+            continue
+        if line.startswith("#") or line == "level,seed,window,digest":
+            continue
+        fields = line.split(",")
+        if len(fields) != 4 or not re.fullmatch(r"[0-9a-f]{64}", fields[3]):
+            raise DrawError(f"{path}:{number}: row not understood: {line[:80]}")
+        if fields[0] != level:
+            continue
+        digests.add(fields[3])
+        if fields[1] not in seeds:
+            seeds.append(fields[1])
+    if version is None:
+        raise DrawError(f"{path}: no '# klayout VERSION' line")
+    if version != klayout_version():
+        raise DrawError(f"{path}: written with KLayout {version}, this is {klayout_version()}")
+    return digests, seeds
+
+
 def layout_of(path):
     import klayout.db as db
 
@@ -134,6 +180,9 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--csv", help="append one row a draw to this file")
     parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--windows", help="write each draw's filled windows and their digests to this file")
+    parser.add_argument("--known", action="append", default=[],
+                        help="a --windows file of earlier draws whose windows count as covered")
     parser.add_argument("--place", action="store_true",
                         help="also place one file of each distinct window on the 10 um grid and list the "
                              "grid cells that no draw holds (for a die without empty windows)")
@@ -144,6 +193,17 @@ def main():
     first = {}
     rows = []
     total = None
+    window_rows = []
+    known_seeds = []
+    for known in args.known:
+        try:
+            digests, seeds = read_known(known, args.level)
+        except DrawError as error:
+            faults.append(str(error))
+            continue
+        covered |= digests
+        known_seeds += seeds
+        print(f"{args.level}: {len(digests)} windows known from {known} (seeds {' '.join(seeds) or 'none'})")
     for item in args.draws:
         seed, _, folder = item.partition("=")
         if not folder:
@@ -167,6 +227,7 @@ def main():
                 faults.append(f"seed {seed}: {path} repeats another window of the same draw")
             seen.add(digest)
             first.setdefault(digest, path)
+            window_rows.append(f"{args.level},{seed},{Path(path).name},{digest}")
         new = len(seen - covered)
         covered |= seen
         rows.append((seed, draw["drawn"], draw["total"], len(seen), empty, new, len(covered), draw["markers"],
@@ -182,7 +243,9 @@ def main():
               f"{seconds:>8.1f}  {status}")
     if total:
         print(f"{args.level}: {len(covered)} distinct windows with shapes of their own, of the die's {total}, "
-              f"drawn at least once by {len(rows)} draws; {sum(row[4] for row in rows)} drawn windows were empty")
+              f"drawn at least once by {len(rows)} draws"
+              + (f" and {len(known_seeds)} known draws" if known_seeds else "")
+              + f"; {sum(row[4] for row in rows)} drawn windows were empty")
     if args.place and first:
         with ProcessPoolExecutor(max_workers=args.workers) as pool:
             placed = list(pool.map(window_cell, sorted(first.values()), chunksize=4))
@@ -207,6 +270,11 @@ def main():
             for seed, drawn, total_row, placed, empty, new, so_far, markers, stock, seconds, status, folder in rows:
                 out.write(f"{args.level},{seed},{drawn},{total_row},{placed},{empty},{new},{so_far},{markers},{stock},"
                           f"{seconds:.1f},{status}\n")
+    if args.windows:
+        with open(args.windows, "w") as out:
+            out.write("# Generated by scripts/drc_draws.py --windows: one row a filled window of a draw\n"
+                      f"# klayout {klayout_version()}\nlevel,seed,window,digest\n")
+            out.write("".join(row + "\n" for row in window_rows))
     for fault in faults:
         print(f"FAULT {fault}")
     if faults:
