@@ -18,6 +18,8 @@ DRC_SUMMARY    ?= build/drc_draws
 # Windows of earlier draws whose folders are gone, as written by an earlier
 # summary (runs/drc_windows.csv); empty to count only the folders found
 DRC_KNOWN      ?=
+# Processes that read the draws' window files side by side
+DRC_WORKERS    ?= 4
 
 # $(call drc_draw,LEVEL,SEED) runs one draw into build/signoff/LEVEL.drc_SEED
 define drc_draw
@@ -47,7 +49,7 @@ drc-draws-summary:
 	    draws="$$draws $${folder##*.drc_}=$$folder"; \
 	  done; \
 	  place=""; test $$level = rast_tile && place=--place; \
-	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level $$place --csv $(DRC_SUMMARY)/draws.csv \
+	  $(DRC_PYTHON) scripts/drc_draws.py --level $$level $$place --workers $(DRC_WORKERS) --csv $(DRC_SUMMARY)/draws.csv \
 	    --windows $(DRC_SUMMARY)/windows_$$level.csv $(foreach known,$(DRC_KNOWN),--known $(known)) $$draws \
 	    | tee $(DRC_SUMMARY)/$$level.txt || status=1; \
 	done; \
