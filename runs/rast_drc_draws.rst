@@ -28,11 +28,13 @@ The draws of the first session (tile seeds 1 to 15) ran side by side, each
 on 2 cores and most at a low priority beside other runs, so their times are
 no measure of the deck alone. In the second session, on 24 December 2026
 from 14:10 UTC, the top's seeds 1 and 2 ran one after the other on 14 cores
-with nothing else but tile seeds 16 and 17, which ran on the fifteenth core.
-In the third session, on 24 December 2026 from 17:33 UTC, the top's seeds
-3 to 5 ran side by side, 5 cores each (15 in all), and tile seed 18 ran on
-one core at the lowest scheduling priority, on what the top draws left
-idle; its time is no measure of the deck either.
+with nothing else but tile seeds 16 and 17, which ran on the fifteenth
+core. In the third session, on 24 December 2026 from 17:33 UTC, the top's
+seeds 3 to 5 ran side by side, 5 cores each (15 in all), then seed 6 on 14
+cores (from 20:24 UTC, beside the end of seeds 3 and 5 and one run of the
+summary), and tile seeds 18 and 19 ran on one core at the lowest scheduling
+priority, on what the top draws left idle; their times are no measure of
+the deck either.
 
 ``make drc-draws-summary`` (``scripts/drc_draws.py``) reads each draw's
 report and window files. ``runs/drc_draws.csv`` is its output for these
@@ -81,12 +83,13 @@ default 36      36   36      0       21,577 632
 16      36      0    80      0       21,495 2,384
 17      36      0    80      0       22,277 2,536
 18      36      0    80      0       22,200 8,498
+19      36      0    80      0       21,617 4,656
 ======= ======= ==== ======= ======= ====== ========
 
-No draw found a judged marker. The 19 draws covered 80 of the tile's 81
+No draw found a judged marker. The 20 draws covered 80 of the tile's 81
 windows. The one never drawn is the grid cell (8, 4), x 80 to 87.48 um and
-y 40 to 50 um, on the tile's right edge. Nineteen uniform draws of 36 would
-miss a given window with a chance of about 1 in 70,000, so sign-off's
+y 40 to 50 um, on the tile's right edge. Twenty uniform draws of 36 would
+miss a given window with a chance of about 1 in 130,000, so sign-off's
 sampling is not uniform over the windows; how it chooses was not read, and
 that window stays unchecked by the deck. Seeds 13 to 15 ran after the
 others, beside the release runs; seeds 16 and 17 ran on one core each.
@@ -107,23 +110,26 @@ default 515     450    65    450  450     0       314,123 5,108
 3       515     448    67    96   834     0       314,390 10,484
 4       515     438    77    98   932     0       305,706 10,249
 5       515     465    50    91   1,023   0       325,688 10,843
+6       515     465    50    72   1,095   0       324,699 5,199
 ======= ======= ====== ===== ==== ======= ======= ======= ========
 
-No draw found a judged marker. The six draws covered 1,023 distinct windows
-with shapes of the die's 2,574; how many of the 2,574 hold shapes was not
-counted. Seeds 1 and 2 took 63 and 65 minutes on 14 cores (the check's
-times; 14:10 to 15:13 and 15:13 to 16:20 UTC), of which about 12 minutes
-went before the deck ran on its first window. Seeds 3 to 5, side by side on
-5 cores each, took 2.8 to 3.0 hours (17:33 to about 20:34 UTC): 14 to 15
-core-hours a draw, as seeds 1 and 2 took on 14 cores, so running draws side
-by side gained nothing over running them one after another. Each new draw
-still adds about a fifth of its filled windows to those covered (96, 98 and
-91). Draws of the same size overlap far more than uniform draws would: seed
-1 repeated 288 of the whole run's 450 filled windows, so sign-off's
-sampling favours some windows, as the tile's window (8, 4) also shows.
+No draw found a judged marker. The seven draws covered 1,095 distinct
+windows with shapes of the die's 2,574; how many of the 2,574 hold shapes
+was not counted. Seeds 1 and 2 took 63 and 65 minutes on 14 cores (the
+check's times; 14:10 to 15:13 and 15:13 to 16:20 UTC), of which about 12
+minutes went before the deck ran on its first window. Seeds 3 to 5, side by
+side on 5 cores each, took 2.8 to 3.0 hours (17:33 to about 20:34 UTC): 14
+to 15 core-hours a draw, as seeds 1 and 2 took on 14 cores, so running
+draws side by side gained nothing over running them one after another. Seed
+6 took 87 minutes on 14 cores, beside the end of seeds 3 and 5 and a
+summary run. Each new draw still adds a sixth to a fifth of its filled
+windows to those covered (96, 98, 91 and 72). Draws of the same size
+overlap far more than uniform draws would: seed 1 repeated 288 of the whole
+run's 450 filled windows, so sign-off's sampling favours some windows, as
+the tile's window (8, 4) also shows.
 
-Three of the eight further top draws that were planned stay open (seeds 6
-to 8). A draw costs about one hour of the whole machine. Two draws that an
+Two of the eight further top draws that were planned stay open (seeds 7 and
+8). A draw costs about one hour of the whole machine. Two draws that an
 earlier session started beside the release run's sign-off of the top did
 not end: the machine ran out of memory at about 07:20 UTC that day, and the
 kernel stopped that sign-off. Their folders were deleted, and their seeds
