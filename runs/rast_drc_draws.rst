@@ -32,9 +32,11 @@ with nothing else but tile seeds 16 and 17, which ran on the fifteenth
 core. In the third session, on 24 December 2026 from 17:33 UTC, the top's
 seeds 3 to 5 ran side by side, 5 cores each (15 in all), then seed 6 on 14
 cores (from 20:24 UTC, beside the end of seeds 3 and 5 and one run of the
-summary), and tile seeds 18 and 19 ran on one core at the lowest scheduling
+summary), and tile seeds 18 to 20 ran on one core at the lowest scheduling
 priority, on what the top draws left idle; their times are no measure of
-the deck either.
+the deck either. Seed 7 of the top and seed 21 of the tile were stopped
+unfinished at 22:28 UTC for the session's landing; they wrote no report,
+their folders were deleted, and they are not counted.
 
 ``make drc-draws-summary`` (``scripts/drc_draws.py``) reads each draw's
 report and window files. ``runs/drc_draws.csv`` is its output for these
@@ -84,15 +86,16 @@ default 36      36   36      0       21,577 632
 17      36      0    80      0       22,277 2,536
 18      36      0    80      0       22,200 8,498
 19      36      0    80      0       21,617 4,656
+20      36      0    80      0       21,336 3,204
 ======= ======= ==== ======= ======= ====== ========
 
-No draw found a judged marker. The 20 draws covered 80 of the tile's 81
+No draw found a judged marker. The 21 draws covered 80 of the tile's 81
 windows. The one never drawn is the grid cell (8, 4), x 80 to 87.48 um and
-y 40 to 50 um, on the tile's right edge. Twenty uniform draws of 36 would
-miss a given window with a chance of about 1 in 130,000, so sign-off's
-sampling is not uniform over the windows; how it chooses was not read, and
-that window stays unchecked by the deck. Seeds 13 to 15 ran after the
-others, beside the release runs; seeds 16 and 17 ran on one core each.
+y 40 to 50 um, on the tile's right edge. Twenty-one uniform draws of 36
+would miss a given window with a chance of about 1 in 230,000, so
+sign-off's sampling is not uniform over the windows; how it chooses was not
+read, and that window stays unchecked by the deck. Seeds 13 to 15 ran after
+the others, beside the release runs; seeds 16 and 17 ran on one core each.
 
 Top
 ===
