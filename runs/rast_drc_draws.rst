@@ -36,11 +36,16 @@ summary), and tile seeds 18 to 20 ran on one core at the lowest scheduling
 priority, on what the top draws left idle; their times are no measure of
 the deck either. Seed 7 of the top and seed 21 of the tile were stopped
 unfinished at 22:28 UTC for the session's landing; they wrote no report,
-their folders were deleted, and they are not counted.
+their folders were deleted, and they are not counted. In the fourth
+session, on 24 and 25 December 2026, the top's seeds 7 and 8 were drawn
+from the start, one after the other on 14 cores with nothing else running
+(23:41 to 00:53 and 00:53 to 01:56 UTC), after a 12-minute run of
+sign-off's ``rtl`` alone on the same build; no tile draw ran.
 
 ``make drc-draws-summary`` (``scripts/drc_draws.py``) reads each draw's
 report and window files. ``runs/drc_draws.csv`` is its output for these
-draws, generated and copied here unchanged. A window is told apart from
+draws, generated and copied here unchanged (last run on all 30 finished
+draws on 25 December 2026 at 02:00 UTC, ``DRC_WORKERS=14``, 8.7 minutes). A window is told apart from
 another by its shapes, and a window cut from an empty part of the die,
 which holds only the die boundary and one stray cell, is counted as empty.
 On the tile, which has no empty window, one file of each distinct window is
@@ -114,9 +119,11 @@ default 515     450    65    450  450     0       314,123 5,108
 4       515     438    77    98   932     0       305,706 10,249
 5       515     465    50    91   1,023   0       325,688 10,843
 6       515     465    50    72   1,095   0       324,699 5,199
+7       515     447    68    66   1,161   0       313,853 4,260
+8       515     446    69    46   1,207   0       314,265 3,819
 ======= ======= ====== ===== ==== ======= ======= ======= ========
 
-No draw found a judged marker. The seven draws covered 1,095 distinct
+No draw found a judged marker. The nine draws covered 1,207 distinct
 windows with shapes of the die's 2,574; how many of the 2,574 hold shapes
 was not counted. Seeds 1 and 2 took 63 and 65 minutes on 14 cores (the
 check's times; 14:10 to 15:13 and 15:13 to 16:20 UTC), of which about 12
@@ -125,16 +132,20 @@ side on 5 cores each, took 2.8 to 3.0 hours (17:33 to about 20:34 UTC): 14
 to 15 core-hours a draw, as seeds 1 and 2 took on 14 cores, so running
 draws side by side gained nothing over running them one after another. Seed
 6 took 87 minutes on 14 cores, beside the end of seeds 3 and 5 and a
-summary run. Each new draw still adds a sixth to a fifth of its filled
-windows to those covered (96, 98, 91 and 72). Draws of the same size
-overlap far more than uniform draws would: seed 1 repeated 288 of the whole
-run's 450 filled windows, so sign-off's sampling favours some windows, as
-the tile's window (8, 4) also shows.
+summary run. Seeds 7 and 8 took 71 and 64 minutes on 14 cores alone.
+Each new draw adds fewer of its filled windows to those covered (96, 98,
+91, 72, 66 and 46 for seeds 3 to 8, a tenth of seed 8's). Draws of the
+same size overlap far more than uniform draws would: seed 1 repeated 288
+of the whole run's 450 filled windows, so sign-off's sampling favours
+some windows, as the tile's window (8, 4) also shows.
 
-Two of the eight further top draws that were planned stay open (seeds 7 and
-8). A draw costs about one hour of the whole machine. Two draws that an
+The eight further top draws that were planned (seeds 1 to 8) are complete.
+A draw costs about one hour of the whole machine. Two draws that an
 earlier session started beside the release run's sign-off of the top did
 not end: the machine ran out of memory at about 07:20 UTC that day, and the
 kernel stopped that sign-off. Their folders were deleted, and their seeds
-were drawn again here. The next draws count against
+were drawn again here; so were seed 7, stopped for a landing, as above.
+The deck has not run on the top's other windows: how many of the 2,574
+windows beyond the 1,207 covered hold shapes was not counted, and those
+that do stay unchecked by the deck. Later draws count against
 ``runs/drc_windows_rast_top.csv`` with ``DRC_KNOWN``.

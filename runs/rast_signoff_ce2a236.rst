@@ -112,8 +112,9 @@ Open and unchecked
   listed in ``signoff/pending`` (a ``tool:`` row), with the same 5,772
   differences and 853 undecided points, all ``u_issue.edge_origin_q``.
 - The top's DRC ran on sign-off's sample of 515 of the 2,574 windows; no
-  further top draw completed (``runs/rast_drc_draws.rst``). The tile's
-  window (8, 4) was drawn by none of 16 draws.
+  further top draw had completed by this run. The tile's window (8, 4)
+  was drawn by none of 16 draws. Eight top and five tile draws followed
+  on the same layout (``runs/rast_drc_draws.rst``).
 - The copies meet the window with 1.3 ps to spare on the late side
   (``u_tile_0``, +13.7 ps), shown on this placement only. The tile pin
   trim still misjudges a delay buffer by 10 to 25 ps.
