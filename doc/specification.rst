@@ -265,10 +265,15 @@ Cycle   Register
 22      output register (``cov_valid``, ``cov_data``)
 ======= ==========================================================
 
-The lanes never stall. The data registers of each lane stage are clock gated
-by the valid bit of the stage before. Valid bits are never gated and are reset
-synchronously, and the lane's output register is ungated and loads zero when
-its valid is low.
+The lanes never stall. The input register of a lane is clock gated by
+``bc_valid``. From stage 2 on, a pixel is live when it is valid, inside the
+three hull edges and kept by the clip mask, and the data registers of each
+stage are clock gated by the live bit of the stage before, so a pixel that is
+known at stage 2 to be zero is not carried through the datapath. Stage 2
+itself, which decides the edges, loads every valid pixel that the clip mask
+keeps. The valid and live bits are never gated and are reset synchronously,
+and the lane's output register is ungated and loads zero unless its pixel is
+live and has a gradient.
 
 Clocks and resets
 =================

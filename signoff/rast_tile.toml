@@ -168,3 +168,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ===========================================================================
+# Goals of release 1.2
+# ===========================================================================
+
+# Power on the tile's bench run, 10% below release 1.1 (8.93 mW)
+[[goal]]
+figure = "power_mw"
+max    = 8.04

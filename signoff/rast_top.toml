@@ -129,3 +129,12 @@ names  = ["tri_data[321]", "tri_data[322]", "tri_data[323]", "tri_data[324]", "t
           "tri_data[326]", "tri_data[327]", "tri_data[328]", "tri_data[329]", "tri_data[330]",
           "tri_data[331]", "tri_data[332]", "tri_data[333]", "tri_data[334]", "tri_data[335]"]
 reason = "reserved attribute bits of a triangle, which must be zero and are ignored"
+
+# ===========================================================================
+# Goals of release 1.2
+# ===========================================================================
+
+# Power on the workload with the 16 tiles, 10% below release 1.1 (159.3 mW)
+[[goal]]
+figure = "power_mw"
+max    = 143.4

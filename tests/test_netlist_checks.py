@@ -258,7 +258,7 @@ def test_top_scan_broken():
 
 @layout_only
 @pytest.mark.parametrize("flop, depth, message", [
-    ("\\valid[1]$_SDFF_PP0_", 3, "reset: px_cov = x"),
+    ("valid_s1$_SDFF_PP0_", 3, "reset: px_cov = x"),
     ("\\u_coverage.px_cov[5]$_SDFF_PP0_", 4, "u_coverage.px_cov[5]$_SDFF_PP0_ QN is x after a reset edge"),
 ])
 def test_tile_reset_cut(flop, depth, message):

@@ -83,7 +83,7 @@ proc gated_registers {net stage} {
 }
 
 # A tile register is in stage s when the stage clock gate g_gate[s] clocks
-# it. The ungated valid bits carry their stage in their name, the lane strap
+# it. The ungated valid and live bits carry their stage in their name, the lane strap
 # is registered in stage 1 and the ungated output register is stage 17. The
 # database escapes the brackets of these names, the timer does not.
 array set stage_of {}
@@ -102,8 +102,11 @@ proc tile_stage {name} {
   if {[info exists stage_of($name)]} {
     return [format "stage %02d" $stage_of($name)]
   }
-  if {[regexp {^valid\[(\d+)\]} $name -> stage]} {
+  if {[regexp {^live\[(\d+)\]} $name -> stage]} {
     return [format "stage %02d" $stage]
+  }
+  if {[regexp {^valid_s1} $name]} {
+    return "stage 01"
   }
   if {[regexp {^lane\[} $name]} {
     return "stage 01"

@@ -13,9 +13,8 @@ module rast_lane_coverage (
   input  logic [16:0] rsqrt,
   input  logic        scaled,
 
-  input  logic        valid_s16,
+  input  logic        live_s16,
   input  logic [7:0]  half_width_s16,
-  input  logic        inside_s16,
   input  logic        zero_gradient_s16,
 
   output logic [7:0]  px_cov
@@ -85,7 +84,7 @@ module rast_lane_coverage (
   end
 
   // Output register, never gated
-  assign visible = rst_n & valid_s16 & inside_s16 & ~zero_gradient_s16;
+  assign visible = rst_n & live_s16 & ~zero_gradient_s16;
 
   always_ff @(posedge clk) begin
     px_cov <= visible ? coverage : 8'h00;

@@ -99,8 +99,6 @@ module rast_lane_interp (
 
   assign clip_inside = clip_mask[lane_id];
 
-  always_ff @(posedge clk_s2) begin
-    pixel_inside <= &edge_inside & clip_inside;
-  end
+  assign pixel_inside = &edge_inside & clip_inside;
 
 endmodule

@@ -19,24 +19,34 @@ module rast_tile (
 
   localparam int STAGES = 17;
 
-  logic [STAGES-1:1] valid;
+  logic              valid_s1;
+  logic [STAGES-1:2] live;
   logic [STAGES-1:1] stage_enable;
   logic [STAGES-1:1] stage_clk;
   logic [3:0]        lane;
   logic [504:0]      bc_s1;
+  logic              pixel_inside;
+  logic              lane_clipped;
 
   // ---------------------------------------------------------------------------
-  // Valid chain and stage clock gates
+  // Valid and live chains
   // ---------------------------------------------------------------------------
 
+  // A pixel is live from stage 2 while it is valid and inside the hull and
+  // the clip mask. Stages 3 to 16 load only live pixels, and stage 2 only
+  // pixels that the clip mask keeps, because a pixel that is not live
+  // leaves the lane as zero coverage whatever the datapath holds.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      valid <= '0;
-    else
-      valid <= {valid[STAGES-2:1], bc_valid};
+    if (!rst_n) begin
+      valid_s1 <= 1'b0;
+      live     <= '0;
+    end else begin
+      valid_s1 <= bc_valid;
+      live     <= {live[STAGES-2:2], valid_s1 & pixel_inside};
+    end
   end
 
-  assign stage_enable = {valid[STAGES-2:1], bc_valid};
+  assign stage_enable = {live[STAGES-2:2], valid_s1 & ~lane_clipped, bc_valid};
 
   for (genvar s = 1; s < STAGES; s++) begin : g_gate
     rast_clock_gate u_gate (
@@ -93,6 +103,8 @@ module rast_tile (
   assign kind       = bc_s1[496];
   assign half_width = bc_s1[504:497];
 
+  assign lane_clipped = ~clip_mask[lane];
+
   for (genvar e = 0; e < 3; e++) begin : g_edge_field
     assign edge_origin[e] = bc_s1[240 + 80*e +: 36];
     assign edge_step_x[e] = bc_s1[276 + 80*e +: 22];
@@ -108,7 +120,6 @@ module rast_tile (
   logic [23:0]      k_factor;
   logic [23:0]      l_factor;
   logic [23:0]      m_factor;
-  logic             inside_s2;
   logic             kind_s2;
   logic [26:0]      square;
   logic [29:0]      value_magnitude;
@@ -122,7 +133,6 @@ module rast_tile (
   logic [16:0]      rsqrt;
   logic             scaled;
   logic [7:0]       half_width_s16;
-  logic             inside_s16;
   logic             zero_gradient_s16;
 
   rast_lane_interp u_interp (
@@ -142,7 +152,7 @@ module rast_tile (
     .l_factor     (l_factor),
     .m_factor     (m_factor),
     .kind_s2      (kind_s2),
-    .pixel_inside (inside_s2)
+    .pixel_inside (pixel_inside)
   );
 
   rast_lane_value u_value (
@@ -215,9 +225,8 @@ module rast_tile (
     .value_norm        (value_norm_s13),
     .rsqrt             (rsqrt),
     .scaled            (scaled),
-    .valid_s16         (valid[16]),
+    .live_s16          (live[16]),
     .half_width_s16    (half_width_s16),
-    .inside_s16        (inside_s16),
     .zero_gradient_s16 (zero_gradient_s16),
     .px_cov            (px_cov)
   );
@@ -230,12 +239,6 @@ module rast_tile (
     .stage_clk (stage_clk[16:2]),
     .data_in   (half_width),
     .data_out  (half_width_s16)
-  );
-
-  rast_lane_delay #(.WIDTH(1), .DEPTH(14)) u_inside_delay (
-    .stage_clk (stage_clk[16:3]),
-    .data_in   (inside_s2),
-    .data_out  (inside_s16)
   );
 
   rast_lane_delay #(.WIDTH(1), .DEPTH(5)) u_zero_delay (
