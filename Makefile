@@ -461,7 +461,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/copy_balance.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
+	$(call stamp,$@,flow/top/eco.tcl flow/top/gate_lift.tcl flow/top/copy_balance.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)

@@ -48,6 +48,60 @@ unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 
 eco_report routed
 
+# Clock gates whose enable misses setup on the extracted database go one
+# buffer down their branch in the first round, where the placement estimate shows the enable
+# gaining and the gated registers keeping setup. Hold of those registers is
+# left to the repair below. The triangle queue's head gate, hung high on the
+# tree for its port registers, missed by 10.6 ps from tri_valid, and one
+# level down gave its enable 33 ps on estimates for 24 ps of hold, of which
+# its registers had 25 ps.
+source $::env(TOP_FLOW_DIR)/gate_lift.tcl
+proc eco_gate_lower {margin} {
+  set late {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    if {$slack < $margin} {
+      lappend late $gate $slack
+    }
+  }
+  foreach {gate slack} $late {
+    set enable [get_pins [$gate getName]/ENA]
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    set lower ""
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"
+          && [string match BUF* [[$inst getMaster] getName]]} {
+        set lower [[$inst findITerm Y] getNet]
+        break
+      }
+    }
+    if {$lower eq ""} {
+      continue
+    }
+    set sinks [gate_lift_sinks $gate]
+    estimate_parasitics -placement
+    set before [get_property $enable slack_max]
+    $iterm disconnect
+    $iterm connect $lower
+    estimate_parasitics -placement
+    set after [get_property $enable slack_max]
+    set setup [gate_lift_slack $sinks max]
+    if {$after <= $before || $setup < 0} {
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "eco: %s stays, one level down gives its enable %+.1f ps" [$gate getName] [expr {$after - $before}]]
+      continue
+    }
+    puts [format "eco: %s one level down, enable %.1f ps gains %.1f ps" [$gate getName] $slack [expr {$after - $before}]]
+  }
+  return [llength $late]
+}
+
 # Tile clock pins on extracted parasitics. Routed clock wires moved the
 # tiles of two groups 20 to 30 ps late against their copies, against the
 # global-route estimate that the last trim used. A late pin goes one level
@@ -189,6 +243,12 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   if {[llength $early]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+  }
+
+  if {$round == 1 && [eco_gate_lower $::env(ECO_SETUP_MARGIN)]} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ECO_SPEF)
     }
