@@ -130,6 +130,25 @@ set_output_delay {*}$apb_outside -max [expr {0.20 * $core_period}] $apb_scan_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_out
 
 # ===========================================================================
+# Resets
+# ===========================================================================
+
+# Each reset may change at any time and reaches only the first flop of a
+# two-flop synchronizer in its own domain, which has no asynchronous pin.
+# An input delay of zero against that domain's clock starts the path at the
+# pin, so the first flop is a constrained endpoint.
+set_input_delay -clock clk  0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
+
+# The pin-to-synchronizer path is bounded by one clk period, whatever the
+# clock latency, in place of a setup check against an edge that the pin
+# does not follow. Its hold check is removed because the synchronizer takes
+# a reset that changes on either side of the edge, one cycle apart.
+set reset_inputs [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
+set_false_path -hold -from $reset_inputs
+
+# ===========================================================================
 # Crossings between clk and pclk
 # ===========================================================================
 
@@ -141,9 +160,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# Both resets are asynchronous at the pins and reach only two-flop
-# synchronizers in each domain, so they get the same bound and no hold check.
-set reset_inputs [get_ports {rst_n presetn}]
-set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
-set_false_path -hold -from $reset_inputs

@@ -248,10 +248,15 @@ periods in reserve, in its section on the minimum reset length, and the
 interface specification gives the entry and exit cycles and the state of
 the outputs during reset.
 
-The constraints bound the path from each reset pin to its synchronizers by
-one ``clk`` period (1.0 ns) and remove its hold check. At SS the reset paths
-meet that bound by 946.8 ps (``rst_n``) and 945.0 ps (``presetn``), run
-``rast_signoff_ce2a236``.
+The constraints give each reset an input delay of zero against the clock of
+its own domain (``rst_n`` on ``clk``, ``presetn`` on ``pclk``), so that the
+timer starts a path at the pin and the first flop of each synchronizer is a
+constrained endpoint. The path from the pin to that flop is bounded by one
+``clk`` period (1.0 ns) without clock latency, and its hold check is
+removed, because the synchronizer takes a reset that changes on either side
+of the clock edge. At SS the reset paths meet that bound by 946.8 ps
+(``rst_n``) and 945.0 ps (``presetn``), run ``rast_signoff_ce2a236``, and
+the hand-off sessions read the same on its layout.
 
 Scan
 ====
@@ -302,8 +307,10 @@ APB outputs                                          ``pclk``                   
 ``scan_en``, ``scan_in[302:0]``, ``scan_out[302:0]`` ``clk``  20% of the ``clk`` period / 0 20% of the ``clk`` period / 0
                                                               (200 ps func, 2 ns shift)
 ``scan_in[303]``, ``scan_out[303]``                  ``pclk`` as the other chains           as the other chains
-``rst_n``, ``presetn``                               none     at most 1.0 ns to the
-                                                              synchronizers, no hold
+``rst_n``                                            ``clk``  0 from the clock edge, then
+                                                              at most 1.0 ns to the
+                                                              synchronizer, no hold
+``presetn``                                          ``pclk`` as ``rst_n``
 ==================================================== ======== ============================= =============================
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
@@ -450,13 +457,12 @@ Level         Mode  Check       Hand-off      Sign-off      Difference Worst por
 ============= ===== =========== ============= ============= ========== =============
 
 The differences of 0.1 ps or less lie on port paths and are the distance of
-the reference register from sign-off's at that corner. The two reset inputs
-``rst_n`` and ``presetn`` carry no input delay by design: the constraints
-bound them by a maximum delay from the pin. The timer then starts no timed
-path at them toward the first flops of two reset synchronizers
-(``u_cdc.u_apb_reset.meta_q`` and ``u_cdc.u_core_reset.meta_q``), which it
-reports as unconstrained; the check lists these two inputs and two
-endpoints apart and accepts no other. ``make handoff-timing-negative``
+the reference register from sign-off's at that corner. The check exempts
+no input and no endpoint. The reset inputs carry an input delay of zero
+against the clock of their domain, so the first flops of the two reset
+synchronizers (``u_cdc.u_apb_reset.meta_q`` and
+``u_cdc.u_core_reset.meta_q``) are timed against the 1.0 ns bound of
+section 6 in every session. ``make handoff-timing-negative``
 shows the check failing on a copy of the tile's func SDC without the two
 input delays of ``bc_data[7]`` (one input without delay, one unconstrained
 endpoint) and on a copy of the tile's SPEF with one net's capacitance

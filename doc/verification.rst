@@ -263,11 +263,12 @@ Hand-off timing
 ``make handoff-timing`` reads each level's hand-off SDC of each mode into a
 fresh OpenSTA session with only the hand-off netlist, SPEF and Liberty, and
 holds setup at SS and hold at FF to sign-off's figures of the same build
-within 2 ps; it also fails on an input without an input delay (the two
-reset inputs, bounded by a maximum delay from the pin, aside), an
-unconstrained endpoint (the two endpoints that only those inputs reach
-aside), a driver with loads and no parasitics, and a hand-off SPEF that
-differs from the parasitics sign-off timed. ``make handoff-timing-negative``
+within 2 ps; it also fails on an input without an input delay, an
+unconstrained endpoint, a driver with loads and no parasitics, and a
+hand-off SPEF that differs from the parasitics sign-off timed. No input or
+endpoint is exempt, the reset inputs and the first flops of their
+synchronizers included. ``tests/test_check_handoff_sdc.py`` tests the
+report check. ``make handoff-timing-negative``
 shows the check failing on a copy of the tile's func SDC without the two
 input delays of ``bc_data[7]`` and on a copy of the tile's SPEF with one
 net's capacitance changed (run on a build with the layout of run

@@ -11,9 +11,10 @@ HANDOFF_SIGNOFF_TILE ?= build/signoff/rast_tile/report.json
 HANDOFF_SIGNOFF_TOP  ?= build/signoff/rast_top/report.json
 HANDOFF_TOLERANCE    ?= 2.0
 
-# The kit's sequential Liberty files stop the clock at every clock gate in
-# the shift mode (scripts/icg_liberty.py). Both sessions below read copies
-# without that condition, as sign-off does, written into the build folder.
+# The kit's sequential Liberty files stop the clock at every clock gate under
+# the case analysis of either mode (scripts/icg_liberty.py). The sessions
+# below and the layout flow's stage reports read copies without that
+# condition, as sign-off does, written into the build folder.
 ICG_LIBERTY ?= build/liberty_icg
 icg_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ICG_LIBERTY)/$(notdir $(lib:.gz=)),$(lib)))
 

@@ -65,7 +65,7 @@ def parse_report(text):
             report[key] = values[0]
         elif key == "liberty":
             report["liberty"].extend(values)
-        elif key in ("no_input_delay", "unconstrained", "unannotated_drivers", "async_inputs", "async_endpoints"):
+        elif key in ("no_input_delay", "unconstrained", "unannotated_drivers"):
             if not values or not values[0].isdigit():
                 raise ReportError(f"unparsed line: {line[:80]}")
             report[key] = int(values[0])
@@ -94,8 +94,7 @@ def parse_report(text):
                 raise ReportError(f"unparsed line: {line[:80]}") from None
         else:
             raise ReportError(f"unparsed line: {line[:80]}")
-    for key in ("mode", "corner", "sdc", "no_input_delay", "unconstrained", "unannotated_drivers", "async_inputs",
-                "async_endpoints",
+    for key in ("mode", "corner", "sdc", "no_input_delay", "unconstrained", "unannotated_drivers",
                 "dangling_drivers", "partial_drivers", "ports", "worst_setup_ps", "worst_hold_ps"):
         if key not in report:
             raise ReportError(f"no {key} line")

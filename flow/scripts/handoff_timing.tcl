@@ -87,56 +87,11 @@ proc listed {title text} {
   return $names
 }
 
-# An input that the SDC bounds only by a set_max_delay from it (an
-# asynchronous reset) has no input delay by design, and the timer then counts
-# the endpoints that it alone reaches as unconstrained. Both are listed apart.
-set sdc [open $::env(HANDOFF_SDC) r]
-set sdc_text [string map [list "\\\n" " "] [read $sdc]]
-close $sdc
-set bounded {}
-foreach line [split $sdc_text \n] {
-  if {[regexp {^set_max_delay .*-from (.*)$} $line -> from]} {
-    foreach {- name} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
-      lappend bounded $name
-    }
-  }
-}
-set missing_inputs {}
-set async_inputs {}
-foreach name [listed "Warning: There" [captured {check_setup -verbose -no_input_delay}]] {
-  if {$name in $bounded} {
-    lappend async_inputs $name
-  } else {
-    lappend missing_inputs $name
-  }
-}
-set unconstrained {}
-set async_endpoints {}
-foreach name [listed "Warning: There" [captured {check_setup -verbose -unconstrained_endpoints}]] {
-  set starts {}
-  set end [get_pins -quiet $name]
-  if {$end eq ""} {
-    set end [get_ports -quiet $name]
-  }
-  foreach start [get_fanin -to $end -startpoints_only -flat] {
-    lappend starts [get_full_name $start]
-  }
-  set others {}
-  foreach start $starts {
-    if {$start ni $async_inputs} {
-      lappend others $start
-    }
-  }
-  if {[llength $starts] && ![llength $others]} {
-    lappend async_endpoints $name
-  } else {
-    lappend unconstrained $name
-  }
-}
+# Inputs without a delay and endpoints without a check, with no exemption
+set missing_inputs [listed "Warning: There" [captured {check_setup -verbose -no_input_delay}]]
+set unconstrained [listed "Warning: There" [captured {check_setup -verbose -unconstrained_endpoints}]]
 puts $report "no_input_delay        [llength $missing_inputs] [lrange $missing_inputs 0 9]"
-puts $report "async_inputs          [llength $async_inputs] $async_inputs"
 puts $report "unconstrained         [llength $unconstrained] [lrange $unconstrained 0 9]"
-puts $report "async_endpoints       [llength $async_endpoints] [lrange $async_endpoints 0 9]"
 flush $report
 
 # An output that drives nothing has no net in the extraction, so it is
