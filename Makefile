@@ -141,9 +141,10 @@ $(TILE_PLACED)/rast_tile.def: $(TILE_BUILD)/stamps/place
 	EXPORT_ODB=$(TILE_RESULTS)/3_place.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(TILE_PLACED)/rast_tile.v \
 	EXPORT_FIGURES=$(TILE_PLACED)/figures.txt \
 	  $(call layout_script,flow/scripts/export.tcl,$(TILE_PLACED)/export.log)
+	$(icg_liberty)
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_SDC=$(TILE_SDC) \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  SLOW_LIBS="$(call icg_libs,$(SLOW_LIBS))" FAST_LIBS="$(call icg_libs,$(FAST_LIBS))" SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_FILE=$(TILE_PLACED)/timing_$$mode.txt \
 	    $(call layout_script,flow/scripts/report_timing.tcl,$(TILE_PLACED)/timing_$$mode.log) || exit 1; \
 	done
@@ -177,11 +178,14 @@ TILE_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/le
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_IMAGE    := doc/images/rast_tile.png
 
-# $(call tile_timing,ODB,PARASITICS,FOLDER) times the tree of a saved step in both modes
+# $(call tile_timing,ODB,PARASITICS,FOLDER) times the tree of a saved step in
+# both modes, on the clock gate copies of the sequential Liberty (handoff.mk)
 define tile_timing
+	$(icg_liberty)
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode REPORT_ODB=$(1) REPORT_PARASITICS=$(2) REPORT_TREE=1 REPORT_SDC=$(TILE_SDC) \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SET_RC=flow/tile/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(call icg_libs,$(SLOW_LIBS))" FAST_LIBS="$(call icg_libs,$(FAST_LIBS))" \
+	  SET_RC=flow/tile/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT_FILE=$(3)/timing_$$mode.txt \
 	    $(call layout_script,flow/scripts/report_timing.tcl,$(3)/timing_$$mode.log) || exit 1; \
 	done
@@ -333,11 +337,14 @@ TOP_PLACE_FILES := flow/top/config.mk flow/top/dont_use.tcl flow/top/floorplan.t
                    flow/scripts/check_layout.tcl flow/scripts/check_scan.tcl flow/scripts/export.tcl \
                    scripts/check_floorplan.py
 
-# $(call top_timing,ODB,PARASITICS,FOLDER,TREE) times a saved step in both modes
+# $(call top_timing,ODB,PARASITICS,FOLDER,TREE) times a saved step in both
+# modes, on the clock gate copies of the sequential Liberty (handoff.mk)
 define top_timing
+	$(icg_liberty)
 	for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode REPORT_ODB=$(1) REPORT_PARASITICS=$(2) REPORT_TREE=$(4) REPORT_SDC=$(TOP_SDC) \
-	  SLOW_LIBS="$(TOP_SLOW)" FAST_LIBS="$(TOP_FAST)" SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(call icg_libs,$(TOP_SLOW))" FAST_LIBS="$(call icg_libs,$(TOP_FAST))" \
+	  SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT_FILE=$(3)/timing_$$mode.txt \
 	    $(call layout_script,flow/scripts/report_timing.tcl,$(3)/timing_$$mode.log) || exit 1; \
 	done

@@ -37,8 +37,21 @@ if {$parasitics in {placement global_routing}} {
   estimate_parasitics -$parasitics
 }
 
+# Register inputs with a setup check, to show any registers lost behind a
+# clock gate whose arc the case analysis disables
+set register_inputs 0
+set timed_inputs 0
+foreach pin [all_registers -data_pins] {
+  incr register_inputs
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    incr timed_inputs
+  }
+}
+
 set report [open $::env(REPORT_FILE) w]
 puts $report "mode $::env(SIGNOFF_MODE)"
+puts $report "register_inputs $register_inputs timed $timed_inputs"
 foreach corner {slow fast} {
   puts $report [format "%-5s setup_slack_ps %9.2f setup_tns_ps %11.2f hold_slack_ps %9.2f hold_tns_ps %11.2f" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
