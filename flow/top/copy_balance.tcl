@@ -156,7 +156,10 @@ proc copy_balance_pending {tiles tables tol} {
 
 # One pass. Leaves more than TOL ps before their group's target get the one
 # or two delay buffers that bring them closest to it, if that brings them
-# closer. The routed buffers added more than their trials (build
+# closer by more than SPARE. Two leaves of group A 6 ps early took a buffer
+# trialled at +5.9 and +5.2 ps and came out at +17.4 and +16.1 ps (run
+# rast_signoff_621f00d), so an edit that gains less than the misjudgement
+# is not taken. The routed buffers added more than their trials (build
 # top_balance3: 2.8 to 4.0 ps on average by cell, up to 9 ps), so an added
 # buffer counts BIAS ps more than its trial, and an edit is taken only if
 # its copies, SPARE ps later still, launch within WINDOW of the group's
@@ -216,7 +219,8 @@ proc copy_balance {tiles tables tol bias spare window cells tag} {
       set trial [copy_balance_arrivals $samples]
       foreach leaf $early {
         set left [expr {[dict get $errors $leaf] + [dict get $trial $leaf] - [dict get $base $leaf] + $bias}]
-        if {abs($left) < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]} {
+        set gain [expr {[lindex [dict get $best $leaf] 0] eq "keep" ? $spare : 0.0}]
+        if {abs($left) + $gain < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]} {
           dict set best $leaf [list [list add $chain] $left]
         }
         foreach stage $chain {
