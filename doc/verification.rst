@@ -257,6 +257,15 @@ under the modes' case analysis (``scripts/icg_liberty.py``); the worst
 slacks on the layout of commit d7f9162 were the same as with the kit's own
 files.
 
+The layout flow's per-mode stage reports (``timing_func.txt`` and
+``timing_shift.txt`` of each stage) read the same copies and give the
+number of register inputs with a setup check. On the final databases of
+release 1.1 they time 6,843 of the tile's 10,269 register inputs and
+28,216 of the top's 38,796 in each mode, with the same slacks as before.
+The layout tool's timer gives the same counts with the kit's own files,
+while OpenSTA with those files times 33 of the tile's register inputs in
+the shift mode.
+
 Hand-off timing
 ===============
 
@@ -268,7 +277,11 @@ unconstrained endpoint, a driver with loads and no parasitics, and a
 hand-off SPEF that differs from the parasitics sign-off timed. No input or
 endpoint is exempt, the reset inputs and the first flops of their
 synchronizers included. ``tests/test_check_handoff_sdc.py`` tests the
-report check. ``make handoff-timing-negative``
+report check. On the layout of release 1.1 the check refuses the top's
+func SDC of that release, whose resets carry no input delay, at SS with
+two inputs without a delay (``presetn``, ``rst_n``) and two unconstrained
+endpoints (the first flops of ``u_cdc.u_apb_reset`` and
+``u_cdc.u_core_reset``). ``make handoff-timing-negative``
 shows the check failing on a copy of the tile's func SDC without the two
 input delays of ``bc_data[7]`` and on a copy of the tile's SPEF with one
 net's capacitance changed (run on a build with the layout of run

@@ -66,3 +66,10 @@ rast_signoff_ce2a236,rast_top,clock tree,-0.0247,-0.025,0.0024,,,,ce2a236 clean 
 rast_signoff_ce2a236,rast_top,global route,-0.0083,-0.054,-0.0783,58,,,ce2a236 clean checkout (release 1.1) (hold before the ECO)
 rast_signoff_ce2a236,rast_top,sign-off,0.0150,0,0.0083,,0,133489.5,ce2a236 clean checkout (release 1.1); top sign-off rerun alone after an out-of-memory stop; SIGNOFF OPEN with rtl open (listed); hand-off SDC within 0.11 ps of sign-off
 rast_signoff_ce2a236,rast_top,release,0.0150,0,0.0083,,0,133489.5,ce2a236 clean checkout (release 1.1); signoff run --release: SIGNOFF FAIL on rtl (29 passed; record 21 of 21)
+rast_tile_live,rast_tile,sign-off,0.0568,0,0.0084,,0,4149.1,a4284ff with the live chain of 6e7113f uncommitted; SIGNOFF FAIL on record only (power 7.509 mW against the recorded 8.933)
+rast_tile_rvt,rast_tile,sign-off,0.0400,0,0.0128,,0,4134.2,trial of RVT scan flops on the live chain (power 7.441 mW); not taken
+rast_top_live_a,rast_top,sign-off slack and power,-0.0116,-0.0116,0.0082,,,133672.3,6e7113f state; tri_valid to the head gate enable misses; power 136.07 mW
+rast_top_live_b,rast_top,sign-off slack,0.0093,0,0.0081,,,133706.9,9dfc755 state: ECO and final step again on the routed database of rast_top_live_a
+rast_top_balance_spare,rast_top,final report,0.0113,0,0.0079,,,133704.1,98da4ef: ECO and final step on the routed database of rast_signoff_621f00d's flow; copies of u_tile_3 and u_tile_5 +15.5 and -16.4 ps against the 15 ps window
+rast_signoff_621f00d,rast_tile,sign-off,0.0568,0,0.0084,,0,4149.1,621f00d clean checkout; SIGNOFF PASS (lock N/A outside the project's parent folder); signoff run --release SIGNOFF PASS; power 7.509 mW
+rast_signoff_621f00d,rast_top,sign-off,0.0093,0,0.0081,,0,133706.9,621f00d clean checkout; SIGNOFF FAIL on clocks (port skew 51.6 ps; clock slew 81.9 ps at TT) with rtl open; copy window and flat hold fail; power 136.0 mW
