@@ -78,6 +78,21 @@ gate-level runs, IR drop, routing and LVS passed. The run's figures went
 into the clone's ``runs/signoff.csv`` and are not committed, since the
 layout is no release; ``runs/signoff.csv`` keeps those of release 1.1.
 
+Hand-off timing
+===============
+
+``make handoff-timing`` then passed: all eight sessions agree with
+sign-off within 0.33 ps, every hand-off SPEF is the extraction that
+sign-off timed, and every session of the top reports no input without a
+delay and no unconstrained endpoint, with no exemption::
+
+    rast_top   func   fast   hold          8.050        8.050     +0.000      13.224    2       94  ok
+    rast_top   func   slow   setup         9.676        9.345     +0.331       9.676    2       94  ok
+    handoff-timing: PASS (8 sessions agree with sign-off within 2.0 ps)
+
+The whole ``make signoff`` took 184 minutes and ended with a failure,
+from the copy window and flat timing checks and the top's sign-off.
+
 Open and unchecked
 ==================
 
