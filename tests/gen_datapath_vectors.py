@@ -207,6 +207,113 @@ def case_stream(rng, count, minimum=8, maximum=400):
     return items
 
 
+# Streams of clipped hulls, each one hull in 1/16 pixel sent 40 times. The
+# clipped boxes are walked across lines that hold no stamp: 64 leading empty
+# columns (corner_far), empty columns inside the walk (corner_gap), 73
+# leading empty columns (corner_near), and 9 empty columns among the 17 of a
+# sliver of slope 1/44 cut to 16 columns (lattice_gap), whose 8 stamps need
+# more than two lines per cycle.
+CORNER_CLIP = (1000, 2999, 1000, 2999)
+CORNER_VALUES = [(0, 0, 0), (0x080000, 0, 0), (0x100000, 0x100000, 0)]
+CORNER_STREAMS = {
+    "corner_far":  ([(43829, 6042), (49958, 20364), (49260, 19444)], CORNER_CLIP),
+    "corner_gap":  ([(16712, 21335), (2778, 20256), (16328, 21304)], CORNER_CLIP),
+    "corner_near": ([(42832, 12376), (56740, 23144), (43378, 12801)], CORNER_CLIP),
+    "lattice_gap": ([(0, 30806), (61148, 32204), (61148, 32207)], (2889, 2952, 0, 4095)),
+}
+
+
+def case_corner(name, copies=40):
+    points, clip = CORNER_STREAMS[name]
+    word = triangle(points, CORNER_VALUES, 0, 0x10)
+    return [(word, 1, clip)] * copies
+
+
+def stamp_count(word, enable, clip):
+    return len(model.stamps(model.setup(model.unpack_triangle(word), config_dict(enable, clip))))
+
+
+def case_slivers(rng, count, minimum=8, maximum=16):
+    # Thin slivers that cross a corner of the clip rectangle at any angle,
+    # so that the clipped box is walked across many lines of which only some
+    # hold a stamp: leading empty lines, empty lines inside the walk, or both.
+    items = []
+    x0, x1, y0, y1 = CORNER_CLIP
+    while len(items) < count:
+        cx = rng.choice([x0, x1 + 1]) + rng.uniform(-12, 12)
+        cy = rng.choice([y0, y1 + 1]) + rng.uniform(-12, 12)
+        length = rng.choice([40, 150, 400, 1000, 2500]) * rng.uniform(0.5, 1.0)
+        angle = rng.uniform(0, 6.2832)
+        back = rng.uniform(0.0, 0.3) * length
+        ax, ay = cx - back * math.cos(angle), cy - back * math.sin(angle)
+        ex, ey = cx + length * math.cos(angle), cy + length * math.sin(angle)
+        width = rng.choice([0.0, 0.1, 0.5, 1.0, 3.0]) * rng.random()
+        side = rng.uniform(-1, 1)
+        points = [(ax, ay), (ex, ey), (ex - width * side * math.sin(angle), ey + width * side * math.cos(angle))]
+        word = pixel_triangle(points, random_values(rng), rng.randrange(2), rng.randrange(256))
+        found = stamp_count(word, 1, CORNER_CLIP)
+        if minimum <= found <= maximum:
+            items.append((word, 1, CORNER_CLIP))
+    return items
+
+
+def walk_figures(word, clip):
+    # Lines walked from the first line with a stamp to the last, per stamp,
+    # and the lines before the first one, of a hull's clipped box
+    state = model.setup(model.unpack_triangle(word), config_dict(1, clip))
+    found = model.stamps(state)
+    if not found:
+        return 0.0, 0, 0
+    sx_lo, _, sy_lo, _ = state["box"]
+    lines = sorted({(sy - sy_lo) if state["rows"] else (sx - sx_lo) for sx, sy in found})
+    return (lines[-1] - lines[0] + 1) / len(found), lines[0], len(found)
+
+
+def case_adverse(rng, candidates, keep, copies=4):
+    # Streams of one hull sent `copies` times, for the hulls of 8 to 24
+    # stamps that a search of random candidates finds hardest for the line
+    # engine: the most lines walked per stamp (thin slivers clipped across
+    # their length, where lines between two rows of pixel centres hold no
+    # stamp), and the most leading empty lines (slivers that reach the
+    # clipped box only at its far end).
+    found = []
+    for _ in range(candidates):
+        if rng.random() < 0.5:
+            slope = rng.uniform(0.01, 0.1) * rng.choice([1, -1])
+            y0 = rng.uniform(100, 3900)
+            x1 = rng.uniform(1000, 4095)
+            points = [(0.0, y0), (x1, y0 + slope * x1), (x1, y0 + slope * x1 + rng.uniform(0, 0.4))]
+            left = rng.uniform(0, x1)
+            clip = (int(left), min(4095, int(left) + 4 * rng.randrange(8, 60) - 1), 0, 4095)
+            if rng.random() < 0.5:
+                points = [(y, x) for x, y in points]
+                clip = (clip[2], clip[3], clip[0], clip[1])
+        else:
+            w, h = rng.uniform(100, 4000), rng.uniform(100, 4000)
+            x0, y0 = rng.uniform(0, 4096 - w), rng.uniform(0, 4096 - h)
+            clip = (int(x0), int(x0 + w), int(y0), int(y0 + h))
+            cx = rng.choice([clip[0], clip[1]]) + rng.uniform(-6, 6)
+            cy = rng.choice([clip[2], clip[3]]) + rng.uniform(-6, 6)
+            angle = rng.uniform(0, 6.2832)
+            length = rng.uniform(200, 5000)
+            back = rng.uniform(0, 1) * length
+            width = rng.choice([0.0, 0.2, 1.0, 4.0]) * rng.random()
+            ex, ey = cx + length * math.cos(angle), cy + length * math.sin(angle)
+            points = [(cx - back * math.cos(angle), cy - back * math.sin(angle)), (ex, ey),
+                      (ex - width * math.sin(angle), ey + width * math.cos(angle))]
+        points = [(min(4095.9, max(0.0, x)), min(4095.9, max(0.0, y))) for x, y in points]
+        word = pixel_triangle(points, random_values(rng), rng.randrange(2), rng.randrange(256))
+        per_stamp, leading, count = walk_figures(word, clip)
+        if 8 <= count <= 24:
+            found.append((per_stamp, leading, word, clip))
+    by_walk = sorted(found, key=lambda f: (f[0], f[1]), reverse=True)[:keep]
+    by_lead = sorted(found, key=lambda f: (f[1], f[0]), reverse=True)[:keep]
+    items = []
+    for _, _, word, clip in by_walk + by_lead:
+        items += [(word, 1, clip)] * copies
+    return items
+
+
 # -----------------------------------------------------------------------------
 # Files
 # -----------------------------------------------------------------------------
@@ -252,6 +359,10 @@ def main():
     write_case("stream", case_stream(rng, 400), 0)
     write_case("minimum", case_stream(rng, 300, minimum=8, maximum=9), 0)
     write_case("eight", case_stream(rng, 300, minimum=8, maximum=8), 0)
+    for name in CORNER_STREAMS:
+        write_case(name, case_corner(name), 0)
+    write_case("slivers", case_slivers(rng, 400), 0)
+    write_case("adverse", case_adverse(rng, 12000, 100), 0)
 
 
 if __name__ == "__main__":

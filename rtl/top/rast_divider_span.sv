@@ -1,36 +1,37 @@
 // ---------------------------------------------------------------------------
-// rast_divider_span.sv  Pipelined span bound divider for two lines
+// rast_divider_span.sv  Pipelined span bound divider for a group of lines
 // ---------------------------------------------------------------------------
 
 module rast_divider_span #(
+  parameter int          LINES     = 2,
   parameter int          SIDE_BITS = 1,
   parameter logic [10:0] BREAKS    = 11'b01001001000
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 valid_in,
-  input  logic [15:0]          divisor,
-  input  logic [1:0][15:0]     remainder,
-  input  logic [1:0][9:0]      dividend,
-  input  logic [SIDE_BITS-1:0] side_in,
-  output logic                 valid_out,
-  output logic [1:0][9:0]      quotient,
-  output logic [SIDE_BITS-1:0] side_out
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        valid_in,
+  input  logic [15:0]                 divisor,
+  input  logic [LINES-1:0][15:0]      remainder,
+  input  logic [LINES-1:0][9:0]       dividend,
+  input  logic [SIDE_BITS-1:0]        side_in,
+  output logic                        valid_out,
+  output logic [LINES-1:0][9:0]       quotient,
+  output logic [SIDE_BITS-1:0]        side_out
 );
 
   // Point k lies before restoring step k; BREAKS[k] puts a register there.
   // The dividend bits shift out at the top as the quotient bits shift in.
   for (genvar k = 0; k <= 10; k++) begin : g_point
-    logic                 valid_before;
-    logic [15:0]          divisor_before;
-    logic [1:0][15:0]     remainder_before;
-    logic [1:0][9:0]      bits_before;
-    logic [SIDE_BITS-1:0] side_before;
-    logic                 valid_after;
-    logic [15:0]          divisor_after;
-    logic [1:0][15:0]     remainder_after;
-    logic [1:0][9:0]      bits_after;
-    logic [SIDE_BITS-1:0] side_after;
+    logic                   valid_before;
+    logic [15:0]            divisor_before;
+    logic [LINES-1:0][15:0] remainder_before;
+    logic [LINES-1:0][9:0]  bits_before;
+    logic [SIDE_BITS-1:0]   side_before;
+    logic                   valid_after;
+    logic [15:0]            divisor_after;
+    logic [LINES-1:0][15:0] remainder_after;
+    logic [LINES-1:0][9:0]  bits_after;
+    logic [SIDE_BITS-1:0]   side_after;
 
     if (k == 0) begin : g_first
       assign valid_before     = valid_in;
@@ -43,7 +44,7 @@ module rast_divider_span #(
       assign divisor_before = g_point[k-1].divisor_after;
       assign side_before    = g_point[k-1].side_after;
 
-      for (genvar line = 0; line < 2; line++) begin : g_line
+      for (genvar line = 0; line < LINES; line++) begin : g_line
         logic [16:0] shifted;
         logic [17:0] difference;
 

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module rast_issue #(
-  parameter int SLOTS = 3
+  parameter int SLOTS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -113,12 +113,15 @@ module rast_top #(
   // Triangle input and setup
   // ==========================================================================
 
+  // Triangle slots between setup and the traverser, 594 bits each
+  localparam int SLOTS = 4;
+
   logic          head_valid;
   logic [335:0]  head_data;
   logic          head_ready;
   logic          slot_filled;
   logic          slot_release;
-  logic [1781:0] slot_data;
+  logic [SLOTS*594-1:0] slot_data;
 
   rast_tri_queue u_tri_queue (
     .clk          (clk),
@@ -134,7 +137,7 @@ module rast_top #(
     .head_ready   (head_ready)
   );
 
-  rast_setup u_setup (
+  rast_setup #(.SLOTS(SLOTS)) u_setup (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -163,7 +166,7 @@ module rast_top #(
   logic [9:0] issue_rx;
   logic [9:0] issue_ry;
 
-  rast_traverser u_traverser (
+  rast_traverser #(.SLOTS(SLOTS)) u_traverser (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -197,7 +200,7 @@ module rast_top #(
   logic [9:0]   stamp_x;
   logic [9:0]   stamp_y;
 
-  rast_issue u_issue (
+  rast_issue #(.SLOTS(SLOTS)) u_issue (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),

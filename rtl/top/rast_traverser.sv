@@ -3,8 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module rast_traverser #(
-  parameter int          SLOTS      = 3,
-  parameter int          FIFO_DEPTH = 8,
+  parameter int          SLOTS      = 4,
+  parameter int          FIFO_DEPTH = 20,
   parameter logic [10:0] BREAKS     = 11'b11001001000
 ) (
   input  logic                 clk,
@@ -27,9 +27,10 @@ module rast_traverser #(
   localparam int SLOT_BITS  = 594;
   localparam int SLOT_INDEX = 2;
   localparam int FIFO_INDEX = $clog2(FIFO_DEPTH);
-  localparam int STRIDES    = 9;
+  localparam int LINES      = 4;    // lines per group; the launch moves by the stride of 4^1
+  localparam int DIGITS     = 4;
 
-  // The span queue pointers wrap by overflow, so FIFO_DEPTH is a power of two
+  // The span queue has FIFO_DEPTH entries, a multiple of four
 
   // Bound classes of one edge on one line
   localparam logic [1:0] CLASS_FREE  = 2'd0;
@@ -52,10 +53,10 @@ module rast_traverser #(
   logic signed [16:0]           load_alpha [3];
   logic signed [16:0]           load_beta [3];
   logic signed [16:0]           load_step [3];
-  logic signed [29:0]           load_na [3];
-  logic signed [29:0]           load_nb [3];
+  logic signed [18:0]           load_beta3 [3];
+  logic signed [18:0]           load_step3 [3];
+  logic signed [29:0]           load_num [3][LINES];
   logic signed [31:0]           load_lead [3];
-  logic signed [31:0]           load_tail [3];
 
   assign load_fields = slot_data[load_slot*SLOT_BITS +: SLOT_BITS];
   assign load_walk   = load_fields[0];
@@ -68,9 +69,11 @@ module rast_traverser #(
   // For alpha > 0 that is run >= ceil(-K/(64*alpha)) = floor(N/alpha) with
   // N = alpha - 1 - floor(K/64); for alpha <= 0 it is run <= floor(N/|alpha|)
   // with N = floor(K/64). Dividing by 64 first is exact, and N moves by
-  // -beta or +beta from line to line.
+  // -beta or +beta from line to line. The engine keeps N of each of the
+  // LINES lines of its next group.
   for (genvar j = 0; j < 3; j++) begin : g_load
     logic signed [29:0] k_scaled;
+    logic signed [29:0] na;
 
     assign load_a[j]     = load_fields[41 + 34*j +: 17];
     assign load_b[j]     = load_fields[58 + 34*j +: 17];
@@ -79,10 +82,21 @@ module rast_traverser #(
     assign load_beta[j]  = load_walk ? load_a[j] : load_b[j];
     assign k_scaled      = load_c[j][35:6];
     assign load_step[j]  = (load_alpha[j] > 17'sd0) ? -load_beta[j] : load_beta[j];
-    assign load_na[j]    = (load_alpha[j] > 17'sd0) ? 30'(load_alpha[j]) + ~k_scaled : k_scaled;
-    assign load_nb[j]    = load_na[j] + 30'(load_step[j]);
+    assign load_beta3[j] = 19'(load_beta[j]) + (19'(load_beta[j]) <<< 1);
+    assign load_step3[j] = 19'(load_step[j]) + (19'(load_step[j]) <<< 1);
+    assign na            = (load_alpha[j] > 17'sd0) ? 30'(load_alpha[j]) + ~k_scaled : k_scaled;
+    for (genvar line = 0; line < LINES; line++) begin : g_line
+      if (line == 0) begin : g_first
+        assign load_num[j][line] = na;
+      end else if (line == 1) begin : g_second
+        assign load_num[j][line] = na + 30'(load_step[j]);
+      end else if (line == 2) begin : g_third
+        assign load_num[j][line] = na + (30'(load_step[j]) <<< 1);
+      end else begin : g_fourth
+        assign load_num[j][line] = na + 30'(load_step3[j]);
+      end
+    end
     assign load_lead[j]  = 32'(k_scaled) - 32'(load_beta[j]);
-    assign load_tail[j]  = 32'(k_scaled) + (32'(load_beta[j]) <<< 1);
   end
 
   // Line margins. Edge j leaves line l empty when
@@ -90,83 +104,109 @@ module rast_traverser #(
   // stamp of the box on that line then passes it. m_j is linear in l, so an
   // edge with beta > 0 empties every line before some line and one with
   // beta <= 0 every line after one. The engine keeps m_j at the line before
-  // its next pair (lead) and at the line after it (tail). The product term
-  // is added in the first cycle after the load, which launches lines 0 and 1
-  // as before, so no latency is added.
+  // its next group (lead); the line after the group is lead + 5*beta. The
+  // product term is added in the first cycle after the load, which launches
+  // lines 0 to 3, so no latency is added.
 
   // ===========================================================================
-  // Line engine, two lines per cycle
+  // Line engine, four lines per cycle
   // ===========================================================================
 
   logic                         engine_active;
   logic        [SLOT_INDEX-1:0] engine_slot;
-  logic                         engine_walk;
   logic        [9:0]            engine_line;
   logic        [9:0]            engine_line_max;
   logic        [9:0]            engine_run_max;
   logic signed [16:0]           engine_alpha [3];
   logic signed [16:0]           engine_step [3];
-  logic signed [29:0]           engine_na [3];
-  logic signed [29:0]           engine_nb [3];
+  logic signed [18:0]           engine_step3 [3];
+  logic signed [29:0]           engine_num [3][LINES];
   logic signed [16:0]           engine_beta [3];
+  logic signed [18:0]           engine_beta3 [3];
   logic signed [31:0]           engine_lead [3];
-  logic signed [31:0]           engine_tail [3];
   logic                         engine_fresh;
   logic        [10:0]           lines_left;
   logic signed [31:0]           margin_product [3];
-  logic        [STRIDES:1]      stride_clear;
-  logic        [STRIDES:1]      stride_fits;
-  logic        [STRIDES:1]      stride_take;
+  logic        [DIGITS:1][3:1]  stride_clear;
+  logic        [DIGITS:1][3:1]  stride_fits;
+  logic        [DIGITS:1][3:1]  stride_take;
+  logic        [DIGITS:1][3:1]  advance;
   logic                         tail_empty;
   logic                         skip;
-  logic        [STRIDES:1]      advance;
   logic        [SLOT_INDEX:0]   slots_ready;
   logic        [FIFO_INDEX+1:0] fifo_credit;
   logic                         launch;
-  logic                         last_pair;
-  logic                         second_line;
+  logic                         last_group;
+  logic        [LINES-1:0]      line_in_box;
   logic                         load_next;
   logic                         clk_engine;
 
-  assign launch      = engine_active & (fifo_credit >= (FIFO_INDEX+2)'(2));
-  assign last_pair   = (({1'b0, engine_line} + 11'd1) >= {1'b0, engine_line_max}) | tail_empty;
-  assign second_line = engine_line < engine_line_max;
-  assign load_next   = (~engine_active | (launch & last_pair)) & (slots_ready != '0);
+  assign launch      = engine_active & (fifo_credit >= (FIFO_INDEX+2)'(LINES));
+  assign last_group  = (({1'b0, engine_line} + 11'(LINES - 1)) >= {1'b0, engine_line_max}) | tail_empty;
+  assign load_next   = (~engine_active | (launch & last_group)) & (slots_ready != '0);
+
+  for (genvar line = 0; line < LINES; line++) begin : g_in_box
+    assign line_in_box[line] = ({1'b0, engine_line} + 11'(line)) <= {1'b0, engine_line_max};
+  end
 
   // Empty lines
   assign lines_left = {1'b0, engine_line_max} - {1'b0, engine_line};
 
+  // A falling edge that empties the line after the group ends the walk
   always_comb begin
     tail_empty = 1'b0;
     for (int j = 0; j < 3; j++) begin
-      if (engine_beta[j] <= 17'sd0 && engine_tail[j] < 32'sd0) begin
+      if (engine_beta[j] <= 17'sd0
+          && (engine_lead[j] + (32'(engine_beta[j]) <<< 2) + 32'(engine_beta[j])) < 32'sd0) begin
         tail_empty = ~engine_fresh;
       end
     end
   end
 
-  // A stride of 2^k lines is skipped when one edge with beta > 0 empties its
-  // last line and at least one line of the box follows it
-  for (genvar k = 1; k <= STRIDES; k++) begin : g_stride
-    logic [2:0] clear;
+  // A stride of d*4^i lines (d = 1 to 3, i = 1 to DIGITS) is skipped when
+  // one edge with beta > 0 empties its last line and at least one line of
+  // the box follows it. Leading empty lines of any count below 4^(DIGITS+1)
+  // then take at most DIGITS cycles; fewer than four left go with the next
+  // group.
+  for (genvar i = 1; i <= DIGITS; i++) begin : g_digit
+    for (genvar d = 1; d <= 3; d++) begin : g_stride
+      logic [2:0] clear;
 
-    for (genvar j = 0; j < 3; j++) begin : g_edge
-      assign clear[j] = (engine_beta[j] > 17'sd0) & ((engine_lead[j] + (32'(engine_beta[j]) <<< k)) < 32'sd0);
+      for (genvar j = 0; j < 3; j++) begin : g_edge
+        logic signed [31:0] reach;
+
+        if (d == 1) begin : g_one
+          assign reach = 32'(engine_beta[j]) <<< (2*i);
+        end else if (d == 2) begin : g_two
+          assign reach = 32'(engine_beta[j]) <<< (2*i + 1);
+        end else begin : g_three
+          assign reach = 32'(engine_beta3[j]) <<< (2*i);
+        end
+        assign clear[j] = (engine_beta[j] > 17'sd0) & ((engine_lead[j] + reach) < 32'sd0);
+      end
+
+      assign stride_clear[i][d] = |clear;
+      assign stride_fits[i][d]  = lines_left >= 11'(d << (2*i));
+      assign stride_take[i][d]  = stride_clear[i][d] & stride_fits[i][d];
     end
-
-    assign stride_clear[k] = |clear;
-    assign stride_fits[k]  = lines_left >= 11'(1 << k);
-    assign stride_take[k]  = stride_clear[k] & stride_fits[k];
   end
 
-  // The widest stride wins; a pair may go to the dividers in the same cycle
-  assign skip = engine_active & ~engine_fresh & ~tail_empty & stride_take[1];
+  // The shortest stride is four lines, and every wider one implies the
+  // narrower ones, so the widest taken stride is the one below the first
+  // stride not taken. A group may go to the dividers in the same cycle; its
+  // lines lie inside the stride and give no span. A skip leaves at least
+  // four lines of the box, so it never ends the walk.
+  assign skip = engine_active & ~engine_fresh & ~tail_empty & stride_take[1][1];
 
-  for (genvar k = 1; k <= STRIDES; k++) begin : g_advance
-    if (k == STRIDES) begin : g_widest
-      assign advance[k] = skip & stride_take[k];
-    end else begin : g_narrower
-      assign advance[k] = skip & stride_take[k] & ~stride_take[k+1];
+  for (genvar i = 1; i <= DIGITS; i++) begin : g_advance
+    for (genvar d = 1; d <= 3; d++) begin : g_stride
+      if (d < 3) begin : g_within
+        assign advance[i][d] = skip & stride_take[i][d] & ~stride_take[i][d+1];
+      end else if (i < DIGITS) begin : g_next
+        assign advance[i][d] = skip & stride_take[i][d] & ~stride_take[i+1][1];
+      end else begin : g_widest
+        assign advance[i][d] = skip & stride_take[i][d];
+      end
     end
   end
 
@@ -181,7 +221,7 @@ module rast_traverser #(
       if (load_next) begin
         engine_active <= 1'b1;
         load_slot     <= (load_slot == SLOT_INDEX'(SLOTS - 1)) ? '0 : load_slot + 1'b1;
-      end else if (launch & last_pair) begin
+      end else if (launch & last_group) begin
         engine_active <= 1'b0;
       end
       slots_ready <= slots_ready + {{SLOT_INDEX{1'b0}}, slot_filled} - {{SLOT_INDEX{1'b0}}, load_next};
@@ -201,44 +241,60 @@ module rast_traverser #(
                              ? 32'(engine_alpha[j][15:0] * engine_run_max) : 32'sd0;
   end
 
+  // Lines moved this cycle: d*4^i lines for a stride, four for a launched
+  // group alone (the stride of digit 1 at 4^1), or none
+  logic       moved;
+  logic [1:0] move_digit;
+  logic [3:0] move_shift;
   logic [9:0] line_advance;
-  logic [5:0] step_shift;
 
-  // Lines moved this cycle: a stride, a launched pair, or none
   always_comb begin
-    line_advance = launch ? 10'd2 : 10'd0;
-    step_shift   = launch ? 6'd1 : 6'd0;
-    for (int k = 1; k <= STRIDES; k++) begin
-      if (advance[k]) begin
-        line_advance = 10'(1 << k);
-        step_shift   = 6'(k);
+    moved      = launch | skip;
+    move_digit = 2'd1;
+    move_shift = 4'd2;
+    for (int i = 1; i <= DIGITS; i++) begin
+      for (int d = 1; d <= 3; d++) begin
+        if (advance[i][d]) begin
+          move_digit = 2'(d);
+          move_shift = 4'(2*i);
+        end
       end
     end
+    line_advance = moved ? 10'(move_digit) << move_shift : 10'd0;
   end
 
   always_ff @(posedge clk_engine) begin
     if (load_next) begin
       engine_slot     <= load_slot;
-      engine_walk     <= load_walk;
       engine_line     <= '0;
       engine_line_max <= load_walk ? load_width : load_height;
       engine_run_max  <= load_walk ? load_height : load_width;
       engine_alpha    <= load_alpha;
       engine_step     <= load_step;
-      engine_na       <= load_na;
-      engine_nb       <= load_nb;
+      engine_step3    <= load_step3;
+      engine_num      <= load_num;
       engine_beta     <= load_beta;
+      engine_beta3    <= load_beta3;
       engine_lead     <= load_lead;
-      engine_tail     <= load_tail;
     end else begin
       engine_line <= engine_line + line_advance;
+      // N moves by step per line, -beta for a lower bound (alpha > 0) and
+      // +beta for an upper bound
       for (int j = 0; j < 3; j++) begin
-        engine_na[j]   <= engine_na[j] + (line_advance == '0 ? 30'sd0 : 30'(engine_step[j]) <<< step_shift);
-        engine_nb[j]   <= engine_nb[j] + (line_advance == '0 ? 30'sd0 : 30'(engine_step[j]) <<< step_shift);
-        engine_lead[j] <= engine_lead[j] + margin_product[j]
-                        + (line_advance == '0 ? 32'sd0 : 32'(engine_beta[j]) <<< step_shift);
-        engine_tail[j] <= engine_tail[j] + margin_product[j]
-                        + (line_advance == '0 ? 32'sd0 : 32'(engine_beta[j]) <<< step_shift);
+        logic signed [31:0] step_move;
+        logic signed [31:0] beta_move;
+        step_move = !moved          ? 32'sd0 :
+                    move_digit == 1 ? 32'(engine_step[j]) <<< move_shift :
+                    move_digit == 2 ? 32'(engine_step[j]) <<< (move_shift + 4'd1) :
+                                      32'(engine_step3[j]) <<< move_shift;
+        beta_move = !moved          ? 32'sd0 :
+                    move_digit == 1 ? 32'(engine_beta[j]) <<< move_shift :
+                    move_digit == 2 ? 32'(engine_beta[j]) <<< (move_shift + 4'd1) :
+                                      32'(engine_beta3[j]) <<< move_shift;
+        for (int line = 0; line < LINES; line++) begin
+          engine_num[j][line] <= engine_num[j][line] + 30'(step_move);
+        end
+        engine_lead[j] <= engine_lead[j] + margin_product[j] + beta_move;
       end
     end
   end
@@ -247,28 +303,30 @@ module rast_traverser #(
   // Bounds per edge
   // ===========================================================================
 
-  logic [2:0][1:0][9:0] quotient;
-  logic [2:0][3:0]      classes_out;
-  logic [28:0]          pair_side_out;
-  logic                 pair_valid;
+  localparam int SIDE_BITS = 2*LINES + 1 + LINES + 2 + 10 + 10;
+
+  logic [2:0][LINES-1:0][9:0]   quotient;
+  logic [2:0][2*LINES-1:0]      classes_out;
+  logic [SIDE_BITS-1:0]         group_side_out;
+  logic                         group_valid;
 
   for (genvar j = 0; j < 3; j++) begin : g_edge
-    logic [15:0]      divisor;
-    logic [1:0][15:0] remainder;
-    logic [1:0][9:0]  dividend;
-    logic [1:0][1:0]  line_class;
-    logic [28:0]      side_in;
-    logic [28:0]      side_out;
-    logic             valid_out;
+    logic [15:0]                divisor;
+    logic [LINES-1:0][15:0]     remainder;
+    logic [LINES-1:0][9:0]      dividend;
+    logic [LINES-1:0][1:0]      line_class;
+    logic [SIDE_BITS-1:0]       side_in;
+    logic [SIDE_BITS-1:0]       side_out;
+    logic                       valid_out;
 
     assign divisor = engine_alpha[j][16] ? 16'(-engine_alpha[j]) : engine_alpha[j][15:0];
 
     // A negative N frees a lower bound and empties an upper one
-    for (genvar line = 0; line < 2; line++) begin : g_line
+    for (genvar line = 0; line < LINES; line++) begin : g_line
       logic signed [29:0] numerator;
       logic               saturated;
 
-      assign numerator = (line == 0) ? engine_na[j] : engine_nb[j];
+      assign numerator = engine_num[j][line];
       assign saturated = numerator[28:10] >= 19'(divisor);
 
       always_comb begin
@@ -285,15 +343,16 @@ module rast_traverser #(
       assign dividend[line]  = numerator[9:0];
     end
 
-    if (j == 0) begin : g_pair
-      assign side_in = {last_pair, second_line, 2'(engine_slot), engine_walk,
-                        engine_line, engine_run_max, line_class[1], line_class[0]};
+    if (j == 0) begin : g_group
+      assign side_in = {last_group, line_in_box, 2'(engine_slot),
+                        engine_line, engine_run_max, line_class};
     end else begin : g_class
-      assign side_in = {25'd0, line_class[1], line_class[0]};
+      assign side_in = {(SIDE_BITS - 2*LINES)'(0), line_class};
     end
 
     rast_divider_span #(
-      .SIDE_BITS (29),
+      .LINES     (LINES),
+      .SIDE_BITS (SIDE_BITS),
       .BREAKS    (BREAKS)
     ) u_divider (
       .clk       (clk),
@@ -308,10 +367,10 @@ module rast_traverser #(
       .side_out  (side_out)
     );
 
-    assign classes_out[j] = side_out[3:0];
-    if (j == 0) begin : g_pair_out
-      assign pair_side_out = side_out;
-      assign pair_valid    = valid_out;
+    assign classes_out[j] = side_out[2*LINES-1:0];
+    if (j == 0) begin : g_group_out
+      assign group_side_out = side_out;
+      assign group_valid    = valid_out;
     end
   end
 
@@ -319,25 +378,24 @@ module rast_traverser #(
   // Spans
   // ===========================================================================
 
-  logic       exit_valid;
-  logic       exit_last;
-  logic       exit_second;
-  logic [1:0] exit_slot;
-  logic       exit_walk;
-  logic [9:0] exit_line;
-  logic [9:0] exit_run_max;
+  logic             exit_valid;
+  logic             exit_last;
+  logic [LINES-1:0] exit_in_box;
+  logic [1:0]       exit_slot;
+  logic [9:0]       exit_line;
+  logic [9:0]       exit_run_max;
 
-  assign exit_valid = pair_valid;
-  assign {exit_last, exit_second, exit_slot, exit_walk, exit_line, exit_run_max} = pair_side_out[28:4];
+  assign exit_valid = group_valid;
+  assign {exit_last, exit_in_box, exit_slot, exit_line, exit_run_max} = group_side_out[SIDE_BITS-1:2*LINES];
 
-  logic [1:0]       span_push;
-  logic [1:0][9:0]  span_lo;
-  logic [1:0][9:0]  span_hi;
-  logic [1:0][32:0] span_entry;
-  logic [1:0]       span_empty;
+  logic [LINES-1:0]        span_push;
+  logic [LINES-1:0][9:0]   span_lo;
+  logic [LINES-1:0][9:0]   span_hi;
+  logic [LINES-1:0][31:0]  span_entry;
+  logic [LINES-1:0]        span_empty;
 
   always_comb begin
-    for (int line = 0; line < 2; line++) begin
+    for (int line = 0; line < LINES; line++) begin
       span_lo[line]    = '0;
       span_hi[line]    = exit_run_max;
       span_empty[line] = 1'b0;
@@ -349,9 +407,8 @@ module rast_traverser #(
           default:     ;
         endcase
       end
-      span_push[line]  = exit_valid & ~span_empty[line] & (span_lo[line] <= span_hi[line])
-                       & ((line == 0) | exit_second);
-      span_entry[line] = {exit_slot, exit_walk, 10'(exit_line + 10'(line)), span_lo[line], span_hi[line]};
+      span_push[line]  = exit_valid & exit_in_box[line] & ~span_empty[line] & (span_lo[line] <= span_hi[line]);
+      span_entry[line] = {exit_slot, 10'(exit_line + 10'(line)), span_lo[line], span_hi[line]};
     end
   end
 
@@ -359,55 +416,107 @@ module rast_traverser #(
   // Span queue
   // ===========================================================================
 
-  logic [FIFO_DEPTH-1:0][32:0] fifo;
-  logic [FIFO_INDEX-1:0]       fifo_write;
-  logic [FIFO_INDEX-1:0]       fifo_read;
-  logic [FIFO_INDEX:0]         fifo_count;
-  logic [32:0]                 fifo_head;
-  logic                        fifo_pop;
-  logic [1:0]                  push_count;
+  localparam int ROWS     = FIFO_DEPTH / 4;
+  localparam int ROW_BITS = $clog2(ROWS);
 
-  assign push_count = {1'b0, span_push[0]} + {1'b0, span_push[1]};
-  assign fifo_head  = fifo[fifo_read];
+  logic [ROWS-1:0][3:0][31:0]        fifo;
+  logic [ROW_BITS-1:0]               write_row;
+  logic [1:0]                        write_bank;
+  logic [ROW_BITS-1:0]               read_row;
+  logic [1:0]                        read_bank;
+  logic [FIFO_INDEX:0]               fifo_count;
+  logic [31:0]                       fifo_head;
+  logic                              fifo_pop;
+  logic [2:0]                        push_count;
+  logic [LINES-1:0][1:0]             push_bank;
+  logic [3:0]                        bank_valid;
+  logic [3:0][ROW_BITS-1:0]          bank_row;
+  logic [3:0][31:0]                  bank_entry;
+  logic [2:0]                        write_sum;
+  logic [ROW_BITS-1:0]               write_row_next;
+  logic [ROW_BITS-1:0]               read_row_next;
 
-  // The first entry of a pair goes to the write pointer, the second after it
-  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-    logic        clk_entry;
-    logic        take_first;
-    logic        take_second;
-    logic [32:0] entry;
+  assign fifo_head = fifo[read_row][read_bank];
 
-    assign take_first  = span_push[0] & (fifo_write == FIFO_INDEX'(e));
-    assign take_second = span_push[1] & ((fifo_write + FIFO_INDEX'(span_push[0])) == FIFO_INDEX'(e));
-
-    rast_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take_first | take_second),
-      .test_enable (scan_en),
-      .gated_clk   (clk_entry)
-    );
-
-    always_ff @(posedge clk_entry) begin
-      entry <= take_first ? span_entry[0] : span_entry[1];
+  // The queue is ROWS rows of four banks, entry index 4*row + bank. The
+  // spans of a group go to consecutive entries from the write pointer, so
+  // they fall into different banks and each bank takes at most one: line i
+  // goes to bank (write + pushes before i) mod 4, in the write row or, for
+  // a bank below the write bank, the row after it.
+  always_comb begin
+    push_count = '0;
+    for (int line = 0; line < LINES; line++) begin
+      push_bank[line] = write_bank + push_count[1:0];
+      push_count      = push_count + 3'(span_push[line]);
     end
-
-    assign fifo[e] = entry;
   end
 
-  // Credits count free entries, less two for every pair still in the dividers
+  assign write_row_next = (write_row == ROW_BITS'(ROWS - 1)) ? '0 : write_row + 1'b1;
+  assign read_row_next  = (read_row == ROW_BITS'(ROWS - 1)) ? '0 : read_row + 1'b1;
+  assign write_sum      = {1'b0, write_bank} + push_count;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    assign bank_row[b] = (2'(b) >= write_bank) ? write_row : write_row_next;
+
+    always_comb begin
+      bank_valid[b] = 1'b0;
+      bank_entry[b] = '0;
+      for (int line = 0; line < LINES; line++) begin
+        if (span_push[line] && push_bank[line] == 2'(b)) begin
+          bank_valid[b] = 1'b1;
+          bank_entry[b] = bank_entry[b] | span_entry[line];
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar b = 0; b < 4; b++) begin : g_fifo
+      logic        clk_entry;
+      logic        take;
+      logic [31:0] entry;
+
+      assign take = bank_valid[b] & (bank_row[b] == ROW_BITS'(r));
+
+      rast_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry)
+      );
+
+      always_ff @(posedge clk_entry) begin
+        entry <= bank_entry[b];
+      end
+
+      assign fifo[r][b] = entry;
+    end
+  end
+
+  // Credits count free entries, less LINES for every group still in the dividers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_write  <= '0;
-      fifo_read   <= '0;
+      write_row   <= '0;
+      write_bank  <= '0;
+      read_row    <= '0;
+      read_bank   <= '0;
       fifo_count  <= '0;
       fifo_credit <= (FIFO_INDEX+2)'(FIFO_DEPTH);
     end else begin
-      fifo_write  <= fifo_write + FIFO_INDEX'(push_count);
-      fifo_read   <= fifo_read + FIFO_INDEX'(fifo_pop);
+      write_bank  <= write_sum[1:0];
+      if (write_sum[2]) begin
+        write_row <= write_row_next;
+      end
+      if (fifo_pop) begin
+        read_bank <= read_bank + 1'b1;
+        if (read_bank == 2'd3) begin
+          read_row <= read_row_next;
+        end
+      end
       fifo_count  <= fifo_count + (FIFO_INDEX+1)'(push_count) - (FIFO_INDEX+1)'(fifo_pop);
       fifo_credit <= fifo_credit
-                   - (launch ? (FIFO_INDEX+2)'(2) : '0)
-                   + (exit_valid ? (FIFO_INDEX+2)'(2) - (FIFO_INDEX+2)'(push_count) : '0)
+                   - (launch ? (FIFO_INDEX+2)'(LINES) : '0)
+                   + (exit_valid ? (FIFO_INDEX+2)'(LINES) - (FIFO_INDEX+2)'(push_count) : '0)
                    + (FIFO_INDEX+2)'(fifo_pop);
     end
   end
@@ -426,7 +535,14 @@ module rast_traverser #(
   logic                  take;
   logic                  clk_stamp;
 
-  assign span_end = (stamp_walk ? stamp_ry : stamp_rx) == stamp_hi;
+  // A span's walk direction is its slot's, which stays unchanged until the
+  // slot's last span has been issued
+  logic [SLOT_INDEX-1:0] head_slot;
+  logic                  head_walk;
+
+  assign head_slot = fifo_head[31:30];
+  assign head_walk = slot_data[head_slot*SLOT_BITS];
+  assign span_end  = (stamp_walk ? stamp_ry : stamp_rx) == stamp_hi;
   assign issue    = stamp_valid & issue_allowed;
   assign take     = ~stamp_valid | (issue & span_end);
   assign fifo_pop = take & (fifo_count != '0);
@@ -448,10 +564,10 @@ module rast_traverser #(
 
   always_ff @(posedge clk_stamp) begin
     if (fifo_pop) begin
-      stamp_slot <= fifo_head[32:31];
-      stamp_walk <= fifo_head[30];
-      stamp_rx   <= fifo_head[30] ? fifo_head[29:20] : fifo_head[19:10];
-      stamp_ry   <= fifo_head[30] ? fifo_head[19:10] : fifo_head[29:20];
+      stamp_slot <= head_slot;
+      stamp_walk <= head_walk;
+      stamp_rx   <= head_walk ? fifo_head[29:20] : fifo_head[19:10];
+      stamp_ry   <= head_walk ? fifo_head[19:10] : fifo_head[29:20];
       stamp_hi   <= fifo_head[9:0];
     end else begin
       stamp_rx <= stamp_walk ? stamp_rx : stamp_rx + 10'd1;
@@ -460,7 +576,7 @@ module rast_traverser #(
   end
 
   assign span_load  = fifo_pop;
-  assign span_slot  = fifo_head[32:31];
+  assign span_slot  = head_slot;
   assign issue_slot = 2'(stamp_slot);
   assign issue_rx   = stamp_rx;
   assign issue_ry   = stamp_ry;

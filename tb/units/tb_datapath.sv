@@ -6,7 +6,7 @@ module tb_datapath;
 
   localparam int MAX_TRIANGLES = 4096;
   localparam int MAX_STAMPS    = 131072;
-  localparam int SLOTS         = 3;
+  localparam int SLOTS         = 4;
   localparam int CONFIG_WAIT   = 40;
   localparam int RESET_CYCLES  = 5;
   localparam int STALL_LIMIT   = 5000;
@@ -226,6 +226,11 @@ module tb_datapath;
   int  issued;
   int  first_issue;
   int  last_issue;
+  int  first_slot;
+  int  first_take;
+  int  first_stamp_expected;
+  int  steady_issue;
+  int  steady_issued;
   int  quiet;
   bit  finished;
 
@@ -235,7 +240,17 @@ module tb_datapath;
     issued      = 0;
     first_issue = -1;
     last_issue  = -1;
+    first_slot  = -1;
+    first_take  = -1;
+    steady_issue  = -1;
+    steady_issued = 0;
     quiet       = 0;
+    // +first_stamp=N: the first stamp is issued N cycles after setup takes
+    // the first triangle in frame cycle 0, seven cycles before it leaves the
+    // queue (tri_taken); the triangle must have a stamp on lines 0 to 3
+    if (!$value$plusargs("first_stamp=%d", first_stamp_expected)) begin
+      first_stamp_expected = -1;
+    end
     finished    = 1'b0;
   end
 
@@ -248,6 +263,10 @@ module tb_datapath;
       issued      <= 0;
       first_issue <= -1;
       last_issue  <= -1;
+      first_slot  <= -1;
+      first_take  <= -1;
+      steady_issue  <= -1;
+      steady_issued <= 0;
       quiet       <= 0;
     end else begin
       if (tri_taken && !configured) begin
@@ -255,16 +274,37 @@ module tb_datapath;
         $display("ERROR cycle %0d: triangle accepted before the configuration arrived", cycle);
       end
 
+      if (tri_taken && first_take < 0) begin
+        first_take <= cycle;
+      end
+
       if (issue && !issue_allowed) begin
         errors <= errors + 1;
         $display("ERROR cycle %0d: stamp issued without a credit", cycle);
       end
 
+      // The sustained rate is counted from the first stamp of the second
+      // hull, the first stamp from another slot, since the first hull of a
+      // stream starts with the pipeline empty and may wait inside its own
+      // walk for lines further on.
       if (issue) begin
         issued <= issued + 1;
         last_issue <= cycle;
         if (first_issue < 0) begin
           first_issue <= cycle;
+          first_slot  <= int'(issue_slot);
+          $display("FIGURE first_stamp_cycles %0d", cycle - first_take + 7);
+          if (first_stamp_expected >= 0 && cycle - first_take + 7 != first_stamp_expected) begin
+            errors <= errors + 1;
+            $display("ERROR first stamp %0d cycles after setup took the first triangle, expected %0d",
+                     cycle - first_take + 7, first_stamp_expected);
+          end
+        end
+        if (steady_issue >= 0) begin
+          steady_issued <= steady_issued + 1;
+        end else if (first_slot >= 0 && int'(issue_slot) != first_slot) begin
+          steady_issue  <= cycle;
+          steady_issued <= 1;
         end
       end
 
@@ -341,21 +381,32 @@ module tb_datapath;
   task automatic finish_run();
     int span;
     int bubbles;
+    int steady_span;
+    int steady_bubbles;
     @(posedge clk);
-    span    = (first_issue < 0) ? 0 : last_issue - first_issue + 1;
-    bubbles = span - issued;
-    $display("datapath %s: %0d triangles, %0d stamps checked, %0d issued in %0d cycles, %0d idle cycles",
-             case_name, triangle_count, received, issued, span, bubbles);
+    span           = (first_issue < 0) ? 0 : last_issue - first_issue + 1;
+    bubbles        = span - issued;
+    steady_span    = (steady_issue < 0) ? 0 : last_issue - steady_issue + 1;
+    steady_bubbles = steady_span - steady_issued;
+    $display("datapath %s: %0d triangles, %0d stamps checked, %0d issued in %0d cycles, %0d idle cycles, %0d after the first hull",
+             case_name, triangle_count, received, issued, span, bubbles, steady_bubbles);
     if (!random_credits && span > 0) begin
       $display("FIGURE stamps_per_cycle %0.4f", real'(issued) / real'(span));
-      if (bubbles != 0) begin
+      if (steady_span <= 0) begin
         errors = errors + 1;
-        $display("ERROR free credits but %0d idle cycles between the first and last stamp", bubbles);
+        $display("ERROR free credits but no second hull to measure the sustained rate");
+      end else if (steady_bubbles != 0) begin
+        errors = errors + 1;
+        $display("ERROR free credits but %0d idle cycles between the second hull's first stamp and the last stamp", steady_bubbles);
       end
     end
     if (received != stamp_count) begin
       errors = errors + 1;
       $display("ERROR %0d stamps received, %0d expected", received, stamp_count);
+    end
+    if ($isunknown(info[0]) || $isunknown(info[1]) || triangle_count == 0) begin
+      errors = errors + 1;
+      $display("ERROR no vectors read for case %s from %s", case_name, vectors);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -14,7 +14,13 @@ UNIT_RUNS := \
   tb_datapath:+case=directed \
   tb_datapath:+case=stream \
   tb_datapath:+case=minimum \
-  tb_datapath:+case=eight \
+  tb_datapath:+case=eight,+first_stamp=30 \
+  tb_datapath:+case=corner_far \
+  tb_datapath:+case=corner_gap \
+  tb_datapath:+case=corner_near \
+  tb_datapath:+case=lattice_gap \
+  tb_datapath:+case=slivers \
+  tb_datapath:+case=adverse \
   tb_datapath:+case=stream,+reset_at=3000
 
 .PHONY: units
