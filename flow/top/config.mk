@@ -61,9 +61,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_A
 export PRE_FLOORPLAN_TCL    = $(TOP_DIR)/floorplan.tcl
 export TOP_FLOORPLAN_SCRIPT = $(PROJECT_DIR)/flow/floorplan/rast_floorplan.py
 export TOP_CHANNEL          = 10.0
-# The traverser's line skip took the synthesized logic from 7,527 to 8,378
-# um2, which the frozen band holds at 49%
-export TOP_BAND_UTILIZATION = 0.50
+# The traverser's four-line engine, its span queue of 20 and the fourth
+# triangle slot take the synthesized logic to 9,406 um2 (10,167 um2 with
+# scan flops), which the frozen band holds at 59%; the floorplan fails when
+# the logic needs more than this utilization
+export TOP_BAND_UTILIZATION = 0.60
 # Outline frozen at the RTL freeze: the band takes what the tiles leave of
 # this width, and the floorplan fails if the logic no longer fits
 export TOP_DIE_WIDTH        = 656.928

@@ -203,7 +203,7 @@ proc scan_distance {a b} {
 }
 
 # Chains with their ends replaced by good flops. A taken flop leaves its own
-# place, so no chain grows by more than two and the links stay short.
+# place and the links stay short; the taker gives the donor a flop back.
 proc scan_good_ends {chains second_of band} {
   set good {}
   foreach members $chains {
@@ -245,6 +245,56 @@ proc scan_good_ends {chains second_of band} {
   foreach members $chains pair $ends {
     set inner [lmap inst $members {expr {[dict exists $taken [$inst getName]] ? [continue] : $inst}}]
     lappend result [list [lindex $pair 0] {*}$inner [lindex $pair 1]]
+  }
+
+  # A chain that took an end from another chain gives that chain back one
+  # flop of its interior that is no synchronizer stage, the nearest one to
+  # the other chain's first end, so that every chain keeps the length of
+  # the split
+  set stages {}
+  dict for {first_stage second_stage} $second_of {
+    dict set stages $first_stage 1
+    dict set stages [$second_stage getName] 1
+  }
+  set owner {}
+  set index 0
+  foreach members $chains {
+    foreach inst $members {
+      dict set owner [$inst getName] $index
+    }
+    incr index
+  }
+  set index 0
+  foreach pair $ends {
+    foreach end $pair {
+      set donor [dict get $owner [$end getName]]
+      if {$donor == $index} {
+        continue
+      }
+      set taker_chain [lindex $result $index]
+      set donor_chain [lindex $result $donor]
+      set anchor [lindex $donor_chain 0]
+      set best -1
+      for {set position 1} {$position < [llength $taker_chain] - 1} {incr position} {
+        set inst [lindex $taker_chain $position]
+        set name [$inst getName]
+        if {[dict exists $stages $name] || [string match u_broadcast.* $name]} {
+          continue
+        }
+        set distance [scan_distance $inst $anchor]
+        if {$best < 0 || $distance < $nearest} {
+          set best $position
+          set nearest $distance
+        }
+      }
+      if {$best < 0} {
+        continue
+      }
+      set moved [lindex $taker_chain $best]
+      lset result $index [lreplace $taker_chain $best $best]
+      lset result $donor [linsert $donor_chain 1 $moved]
+    }
+    incr index
   }
   return $result
 }
