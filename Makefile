@@ -79,7 +79,7 @@ TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*) $(wildcard $
 
 .PHONY: all model-check mutants rtl-check bench sim tile-synth tile-place tile-early tile-cts tile-grt tile-route \
         tile-final tile-abstract tile-image tile-signoff top-synth top-early equiv-tile ci \
-        signoff clean-tile handoff
+        signoff clean-tile handoff tile-vt top-vt
 
 all: tile-place
 
@@ -512,6 +512,14 @@ $(TOP_FINAL)/rast_top.gds: $(TOP_ECO)/summary.txt $(TOP_BUILD)/stamps/final
 top-tile-clock: $(TOP_FINAL)/rast_top.gds
 	$(call top_tile_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL)/rast_top.spef,$(TOP_FINAL),--every-copy)
 
+# SLVT share of each level's final netlist, the netlist that is signed off
+# and handed off, after clock tree repair, hold repair and the ECO rounds
+tile-vt: $(TILE_FINAL)/rast_tile.gds
+	python3 scripts/check_vt_mix.py $(TILE_FINAL)/rast_tile.v | tee $(TILE_FINAL)/vt_mix.txt
+
+top-vt: $(TOP_FINAL)/rast_top.gds
+	python3 scripts/check_vt_mix.py $(TOP_FINAL)/rast_top.v | tee $(TOP_FINAL)/vt_mix.txt
+
 # Every broadcast copy of the final netlist against its register
 top-clones: $(TOP_FINAL)/rast_top.gds
 	python3 scripts/check_clones.py $(TOP_FINAL)/rast_top.v | tee $(TOP_FINAL)/clones.txt
@@ -585,7 +593,8 @@ mutants:
 ci: model-check units rtl-check bench mutants tile-place tile-early top-early equiv-tile
 
 # Both levels are built to GDS and their hand-off views, the project's own
-# netlist checks and flat timing run on the final netlists, and then the
+# netlist checks (SLVT share of each level, tile clock pins, broadcast
+# copies, gate-level simulation) and flat timing run on the final netlists, and then the
 # sign-off command runs whole on each level, whose timing the hand-off
 # constraints must then repeat from the hand-off files alone. Every step runs even after one
 # has failed, and the target fails if any did. SIGNOFF_ARGS=--record renews
@@ -594,6 +603,8 @@ SIGNOFF_ARGS ?=
 
 signoff: tile-final tile-abstract top-final
 	status=0; \
+	$(MAKE) --no-print-directory tile-vt || status=1; \
+	$(MAKE) --no-print-directory top-vt || status=1; \
 	$(MAKE) --no-print-directory top-tile-clock || status=1; \
 	$(MAKE) --no-print-directory top-clones || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
