@@ -49,14 +49,14 @@ unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 eco_report routed
 
 # Clock gates whose enable misses setup on the extracted database go one
-# buffer down their branch in the first round, where the placement estimate shows the enable
-# gaining and the gated registers keeping setup. Hold of those registers is
-# left to the repair below. The triangle queue's head gate, hung high on the
-# tree for its port registers, missed by 10.6 ps from tri_valid, and one
-# level down gave its enable 33 ps on estimates for 24 ps of hold, of which
-# its registers had 25 ps.
+# buffer down their branch in the first round, where the placement estimate
+# shows the enable gaining, the gated registers keeping setup and coming no
+# later than 30 ps after the mean arrival at FF, the limit of the lowering
+# after the tree. Hold of those registers is left to the repair below. The
+# limit keeps port registers, such as the triangle queue's head registers
+# behind their gate, inside the 50 ps port skew window of sign-off.
 source $::env(TOP_FLOW_DIR)/gate_lift.tcl
-proc eco_gate_lower {margin} {
+proc eco_gate_lower {margin reach_limit} {
   set late {}
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
@@ -67,6 +67,20 @@ proc eco_gate_lower {margin} {
       lappend late $gate $slack
     }
   }
+  if {![llength $late]} {
+    return 0
+  }
+
+  # The lowered gate's registers must stay within reach_limit of the mean
+  # arrival at FF, as after the tree (post_cts.tcl), since port registers
+  # must lie within 50 ps of it at every corner
+  set all {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend all "[$inst getName]/CLK"
+    }
+  }
+  set mean [gate_lift_mean $all]
   foreach {gate slack} $late {
     set enable [get_pins [$gate getName]/ENA]
     set iterm [$gate findITerm CLK]
@@ -91,13 +105,17 @@ proc eco_gate_lower {margin} {
     estimate_parasitics -placement
     set after [get_property $enable slack_max]
     set setup [gate_lift_slack $sinks max]
-    if {$after <= $before || $setup < 0} {
+    set reach [gate_lift_reach $sinks $mean]
+    if {$after <= $before || $setup < 0 || $reach eq "" || $reach > $reach_limit} {
       $iterm disconnect
       $iterm connect $net
-      puts [format "eco: %s stays, one level down gives its enable %+.1f ps" [$gate getName] [expr {$after - $before}]]
+      estimate_parasitics -placement
+      puts [format "eco: %s stays, one level down gives its enable %+.1f ps and its registers a reach of %s ps" \
+              [$gate getName] [expr {$after - $before}] [expr {$reach eq "" ? "none" : [format %+.1f $reach]}]]
       continue
     }
-    puts [format "eco: %s one level down, enable %.1f ps gains %.1f ps" [$gate getName] $slack [expr {$after - $before}]]
+    puts [format "eco: %s one level down, enable %.1f ps gains %.1f ps, registers reach %+.1f ps" \
+            [$gate getName] $slack [expr {$after - $before}] $reach]
   }
   return [llength $late]
 }
@@ -248,7 +266,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
 
-  if {$round == 1 && [eco_gate_lower $::env(ECO_SETUP_MARGIN)]} {
+  if {$round == 1 && [eco_gate_lower $::env(ECO_SETUP_MARGIN) 30]} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ECO_SPEF)
     }
