@@ -23,8 +23,8 @@ module rast_tri_queue (
   logic         ready_q;
   logic         push;
   logic         pop;
-  logic         load_head;
-  logic         load_tail;
+  logic         open_head;
+  logic         open_tail;
   logic         head_from_tail;
   logic         head_clk;
   logic         tail_clk;
@@ -57,21 +57,28 @@ module rast_tri_queue (
       ready_q <= (count_next != 2'd2);
   end
 
-  // Entry loads
+  // Entry loads. Each entry's clock opens in every cycle in which a transfer
+  // could load it, from registers alone, so that tri_valid reaches no clock
+  // gate enable: the gates hang high on the tree so that their registers
+  // arrive with the others, and an enable from the port missed setup there.
+  // An entry that opens without a transfer takes tri_data but stays
+  // invalid, since the count does not move: the tail with one entry, the
+  // head when the queue is empty or its only entry leaves. A valid head
+  // never opens to the port (the queue then holds one or two entries).
   assign head_from_tail = (count_q == 2'd2);
-  assign load_head = pop ? (head_from_tail | push) : (push & (count_q == 2'd0));
-  assign load_tail = push & ~pop & (count_q == 2'd1);
+  assign open_head = pop ? (head_from_tail | ready_q) : (ready_q & (count_q == 2'd0));
+  assign open_tail = ready_q & ~pop & (count_q == 2'd1);
 
   rast_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load_head),
+    .enable      (open_head),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   rast_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (load_tail),
+    .enable      (open_tail),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );
