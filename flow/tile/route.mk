@@ -22,7 +22,7 @@ export POST_CTS_TCL           = $(TILE_DIR)/post_cts.tcl
 
 # Hold inside a tile reads a few ps worse in flat timing at the top than
 # in the tile alone, so every stage repairs hold with that margin.
-export HOLD_SLACK_MARGIN  = 6
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TILE_HOLD_CELLS    = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 

@@ -23,6 +23,10 @@
 # Each edit is tried on placement estimates for all leaves at once, one cell
 # at a time, and its effect is read as the difference against the same
 # estimates without it. That difference is added to the extracted arrival.
+# An edit is taken only if the clock slew at the leaf's copies stays within
+# the larger of slew_limit and the slew without it, at the slowest corner
+# loaded: weak delay buffers that drove a whole leaf gave its copies 82 ps
+# at TT against sign-off's 60 ps.
 
 # Drivers of the copies' clocks ("leaves") of each group, by group key (the
 # sorted list of its tiles), with the copies of each leaf
@@ -57,6 +61,16 @@ proc copy_balance_arrivals {leaves} {
     dict set arrivals $leaf [tile_clock_arrival [get_pins [lindex $copies 0]/CLK]]
   }
   return $arrivals
+}
+
+# Clock slew at the first copy of each leaf, the largest over the loaded
+# corners
+proc copy_balance_slews {leaves} {
+  set slews {}
+  dict for {leaf copies} $leaves {
+    dict set slews $leaf [get_property [get_pins [lindex $copies 0]/CLK] slew_max]
+  }
+  return $slews
 }
 
 # First-stage capture of a tile at FF
@@ -171,7 +185,7 @@ proc copy_balance_pending {tiles tables tol} {
 # (build top_balance6). Returns the number of leaves edited. TAG names the
 # new buffers and nets. The caller reads the extracted parasitics again
 # afterwards.
-proc copy_balance {tiles tables tol bias spare window cells tag} {
+proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0}} {
   set first {}
   set errors {}
   set limits {}
@@ -197,6 +211,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag} {
 
   estimate_parasitics -placement
   set base [copy_balance_arrivals $samples]
+  set base_slew [copy_balance_slews $samples]
 
   # Trials: each cell, once and twice, after every early leaf
   set best {}
@@ -217,10 +232,13 @@ proc copy_balance {tiles tables tol bias spare window cells tag} {
       }
       estimate_parasitics -placement
       set trial [copy_balance_arrivals $samples]
+      set trial_slew [copy_balance_slews $samples]
       foreach leaf $early {
         set left [expr {[dict get $errors $leaf] + [dict get $trial $leaf] - [dict get $base $leaf] + $bias}]
         set gain [expr {[lindex [dict get $best $leaf] 0] eq "keep" ? $spare : 0.0}]
-        if {abs($left) + $gain < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]} {
+        set sharp [expr {[dict get $trial_slew $leaf] <= max($slew_limit, [dict get $base_slew $leaf])}]
+        if {abs($left) + $gain < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]
+            && $sharp} {
           dict set best $leaf [list [list add $chain] $left]
         }
         foreach stage $chain {
