@@ -171,9 +171,10 @@ Counter snapshots
 TRI_COUNT, STAMP_COUNT and CREDIT live in the core domain. A read of one of
 them requests a snapshot of all three through the handshake and holds
 ``apb_pready`` low until the snapshot returns, 3 or 4 wait states. The values
-are those of one core cycle, taken when the request reaches ``clk``. The
-counters count events one cycle after they occur at the ports. TRI_COUNT
-counts every triangle transferred, also those that setup discards. Both
+are those of one core cycle, taken when the request reaches ``clk``.
+TRI_COUNT counts a triangle one cycle after its transfer at the ports, also
+one that setup discards. STAMP_COUNT counts a stamp one cycle after its
+issue, which is 22 cycles before its coverage word. Both
 counters wrap and are cleared only by ``rst_n``. A read while the core is in reset, or during which the core enters
 reset, ends at once with ``apb_pslverr`` high and read data 0.
 
@@ -200,11 +201,20 @@ Reset       Periods of ``pclk`` Functional operation Scan shift
 Entry and exit
 --------------
 
-The core enters reset at the third ``clk`` edge after ``rst_n`` falls and
-leaves it at the third edge after ``rst_n`` rises (the fourth if the first
-synchronizer flop resolves late). ``tri_ready`` and ``cov_valid`` are low in
-every cycle in which the core is in reset, and ``apb_pready`` is low in every
-cycle in which the APB side is in reset, because the port registers take the
+The core enters reset at the third ``clk`` edge after ``rst_n`` falls (the
+entry edge) and leaves it at the third edge after ``rst_n`` rises (the exit
+edge; the fourth if the first synchronizer flop resolves late). A triangle
+transferred at the entry edge is taken and then dropped with the work in
+flight. ``tri_ready`` and ``cov_valid`` are low when sampled at every later
+edge up to and including the exit edge, and ``tri_ready`` rises in the cycle
+after the exit edge. A credit sampled at any edge from the entry edge to the
+exit edge is ignored.
+
+The APB side enters reset at the third ``pclk`` edge after ``presetn`` falls
+and leaves it at the third ``pclk`` edge after ``presetn`` rises.
+``apb_pready`` is low in every cycle in which the APB side is in reset, and an
+access that is waiting when ``presetn`` is released completes at the fifth
+``pclk`` edge after the release. The port registers of both sides take the
 synchronized reset one edge ahead of the rest of the logic. Each domain sees
 the other's reset as it was applied there, through two more synchronizer
 flops, so STATUS bit 1 follows the core reset 2 to 3 ``pclk`` edges late.
