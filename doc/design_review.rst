@@ -25,7 +25,7 @@ RC-5 come from the second review.
      - A box walk on the hull (0,0), (255,255), (259,255) tests about 4,160
        stamps for 160 non-empty ones and reaches about 4 pixels per cycle.
      - serious
-     - Exact span of each line from per-edge dividers, two lines per cycle,
+     - Exact span of each line from per-edge dividers, four lines per cycle,
        with no search.
      - Top bench workload run (``FIGURE px_per_cycle``), traverser unit bench
    * - DR-2

@@ -29,7 +29,7 @@ Unit               Function
 ``rast_tri_queue`` Two-entry triangle queue in flops, ``tri_ready`` from a register
 ``rast_setup``     Edge functions, plane equations for k, l and m with one area
                    reciprocal, clipped stamp box, one triangle every 8 cycles
-``rast_traverser`` Exact span of every line of the box, two lines per cycle,
+``rast_traverser`` Exact span of every line of the box, four lines per cycle,
                    and issue of one stamp per cycle against credits
 ``rast_issue``     Broadcast word of each stamp: plane and edge values at the
                    stamp origin, steps, clip mask, kind and half-width
@@ -138,8 +138,10 @@ shift-add term:
 
 Block shift. The gradient scales with the inverse of the hull size, from
 about 2^-2 to 2^-13 per pixel. f, gx and gy share one shift, chosen from
-``M = max(|gx|, |gy|)`` at full width, so that the gradient keeps its
-precision on every hull. With ``r`` the bit length of ``M`` less 10, the values
+``M = max(|gx|, |gy|)`` at full width. The products are floored to 20
+fraction bits before the shift, so where the gradient is small, near the
+cubic vertex of a large hull, it keeps only a few bits (section Accuracy).
+With ``r`` the bit length of ``M`` less 10, the values
 are rounded to nearest even by ``2^r`` (or shifted left by ``-r``). The
 gradient then lies within 12 signed bits with ``max(|gx'|, |gy'|)`` at least
 2^9. The shifted ``f`` is saturated to 18 signed bits. Without the saturation
@@ -163,10 +165,37 @@ outside the clip rectangle.
 Accuracy
 --------
 
-The test ``tests/test_model.py`` compares the model with a double-precision
-evaluation on random quadratic and cubic hulls of 4 to 4,095 pixels. In its
-run on the model of this release the largest difference was 1.8 coverage codes
-and the 99th percentile at most 1.3 codes.
+``scripts/accuracy_sample.py`` compares the model's coverage with a
+double-precision evaluation (``model.exact_coverage``) on every pixel inside
+the hull that has coverage in either, in up to 2,500 stamps of each of 64
+random hulls per kind and size. The following table gives the differences in
+coverage codes that its run ``accuracy_sample --hulls 64`` found (seed 1,
+``runs/accuracy_sample_hulls64.txt``).
+
+======= ========= ============= ============
+Kind    Size, px  99th pct.     Largest
+======= ========= ============= ============
+quad.   64        1.4           2.0
+quad.   256       1.4           2.5
+quad.   1,024     1.5           2.8
+quad.   2,048     1.7           6.3
+quad.   4,095     4.1           32.1
+cubic   64        1.4           1.9
+cubic   256       1.8           5.0
+cubic   1,024     11.2          99.1
+cubic   2,048     15.6          100.6
+cubic   4,095     12.1          255.0
+======= ========= ============= ============
+
+A larger sample finds larger differences on the large hulls. The largest
+lie near the vertex where k, l and m are all zero: the products are floored
+to 20 fraction bits before the block shift, and the gradient there keeps
+few significant bits, 2 or 3 on a cubic hull, so the distance and the
+coverage are coarse (pixel (895, 1991) of the cubic hull with vertices
+(14296, 31735), (10956, 44815), (24490, 44459) in 1/16 pixel: 44 against
+143.1). The test
+``tests/test_model.py`` checks a smaller sample (6 hulls and 40 stamps per
+size) against 3 codes.
 
 Stamps and traversal
 ====================
@@ -203,14 +232,22 @@ in frame cycle 7, so the queue's second entry is free for the next triangle.
 The reciprocal divider produces 4 quotient bits per cycle. Both product units
 of setup (the edge dot products and the plane numerators) take their operands
 from registers loaded a cycle ahead, and the gradient products are summed in a
-stage of their own before the shift. The results go into one of 3 triangle
+stage of their own before the shift. The results go into one of 4 triangle
 slots of 594 bits, taken in frame cycle 14 and filled at the end of cycle 21.
-Setup stalls only when no slot is free. A discarded triangle
-takes no slot. With the pipeline idle, the first stamp of a triangle is issued
-32 cycles after setup takes it (directed case of the datapath unit bench).
+Setup stalls only when no slot is free. A discarded triangle takes no slot
+and passes setup also while every slot is held. With the pipeline idle, the
+first stamp of a triangle with a stamp on lines 0 to 3 of its walk is issued
+30 cycles after setup takes it, and its word follows 22 cycles after the
+issue; the datapath unit bench checks the 30 cycles on the first triangle of
+its case ``eight``.
 
 Slots are used and freed in order. A slot is freed when its last line has left
 the span dividers and its last stamp has passed the issue pipeline register.
+A slot is thus held from frame cycle 14 for at least 16 cycles before its
+first stamp and then for each of its stamps, so a hull of eight stamps holds
+it for at least 24 cycles, three setup frames. The fourth slot leaves a
+frame for the cycles that the span engine spends on a hull before its first
+span, such as skipped leading lines and lines without a stamp.
 
 Span computation
 ----------------
@@ -219,21 +256,24 @@ Each line's span is computed without search. For a row, each edge bounds the
 running coordinate from below or above by a ceiling or floor of a linear
 function of the row index divided by ``64*|a_j|``. A pipelined divider per edge
 computes the bound, saturated to the box, with a 10-step restoring division
-in four register stages for two lines per cycle into a span FIFO of 8
-entries. Empty lines produce no
-span, and the span engine moves to the next triangle without a gap cycle. A hull whose first stamps lie far from its
-top vertex, for example beyond a clip edge, costs no search cycles.
+in four register stages for a group of four lines per cycle into a span FIFO
+of 20 entries. The FIFO keeps four entries for each group in the dividers and
+gets back those that the group does not fill when it leaves them, so that
+four groups can be in the dividers while four spans wait for issue. Empty
+lines produce no span, and the span engine moves to the next triangle without
+a gap cycle. A hull whose first stamps lie far from its top vertex, for
+example beyond a clip edge, costs no search cycles.
 
 Empty lines at the ends of a box are skipped. The best stamp test of an edge
 on line ``l`` of the walk is a linear function of ``l``, its line margin, so an
 edge whose margin rises along the walk empties every line before some line,
 and one whose margin falls empties every line after one. The engine keeps
-each edge's margin at the lines on either side of its next pair. In each
-cycle it tests strides of 2, 4, up to 512 lines against the rising edges and
-moves by the widest stride whose last line is still empty, and it ends the
-box at the first line that a falling edge empties. A sliver that crosses a
-corner of the clip rectangle then costs a few cycles for its leading empty
-lines and none for its trailing ones.
+each edge's margin at the line before its next group. From the second cycle
+of a hull on, it tests in each cycle the strides of ``d*4^i`` lines (``d`` 1 to
+3, ``i`` 1 to 4, that is 4 to 768 lines) against the rising edges and moves by
+the widest stride whose last line is still empty, and it ends the box at the
+first line that a falling edge empties. Leading empty lines of any number up
+to 1,023 thus cost at most four cycles and trailing ones none.
 
 Issue
 -----
@@ -242,11 +282,31 @@ The issue stage takes one stamp per cycle from the span FIFO and moves to the
 next span and to the next triangle without a bubble. When a span is loaded,
 the constants of its slot (gradients, plane and edge start values, box and
 clip masks) are registered in the issue unit, so that the stamp's origin
-products start from registers. It issues only while a
-credit is free. Because the span engine runs at two lines per cycle, a
-line of a walked hull holds at least one stamp except near the ends, and
-empty end lines are skipped, one stamp per cycle is sustained on every
-stream of hulls with eight or more non-empty stamps, clipped or not.
+products start from registers. It issues only while a credit is free.
+
+One stamp per cycle is sustained on a stream of hulls while the span engine
+finishes each hull within the cycles of the hull's stamps and each hull's
+first span is ready when the hull before it has issued its last stamp. The
+engine spends on a hull one cycle for lines 0 to 3, at most four skip cycles
+and one cycle for every further four lines up to the last line with a stamp.
+Lines between two lines with stamps can hold no stamp themselves: a sliver
+cut by the clip rectangle across its length can pass between the pixel
+centres of two stamps on some of its lines, so that a hull of eight stamps
+may be walked across more than twice as many lines (17 in the case
+``lattice_gap`` below). Four lines per cycle cover that, and
+the fourth slot covers the skip cycles and the lines before the first stamp.
+
+The datapath unit bench shows one stamp per cycle, counted from the first
+stamp of the second hull of each stream with credits always free, on
+streams of hulls with 8 or more stamps, clipped or not: the cases
+``corner_far``, ``corner_gap``, ``corner_near`` and ``lattice_gap`` (one clipped
+sliver 40 times each), ``slivers`` (400 slivers across a corner of a clip
+rectangle), ``adverse`` (the 200 hulls, four times each, that a search of
+12,000 random clipped slivers finds with the most lines walked per stamp,
+up to 1.9, and the most leading empty lines, up to 166), ``eight``, ``minimum`` and
+``stream``. The first hull of a stream starts with the pipeline empty, so
+its second stamp may wait for a line further on. The sustained rate is
+shown on these streams, not proven for every hull.
 
 Pipeline and latency
 ====================

@@ -18,7 +18,9 @@ Testbench                Checks
                          against a test of all 16 pixel centres, packing, table accuracy,
                          review cases RC-1, RC-2, RC-5
 ``tb_datapath``          setup, traverser and issue: every stamp and broadcast word in
-                         order, one stamp per cycle on streams of 8-stamp hulls
+                         order, one stamp per cycle on streams of hulls of 8 or more
+                         stamps, clipped or not, and the first stamp 30 cycles after
+                         setup takes a triangle
 ``tb_apb_cdc``           register map, handshakes, 960 resets across transfers
 ``tb_tri_queue``,        queue, credit counter and collector
 ``tb_credit``,
@@ -112,6 +114,20 @@ simulator; the sign-off bench's Verilator build gives the same figures
 (``bench`` check of the clean-checkout runs). The last row is the figure
 before the traverser skipped empty end lines, on the first 96 slivers of
 the run; the change is described in the run record ``rast_top_clip_hulls``.
+
+The datapath unit bench measures the sustained rate on streams with
+credits always free and fails on any idle cycle between the first stamp of
+a stream's second hull and its last stamp; the first hull starts with the
+pipeline empty and is left out. Its cases ``corner_far``, ``corner_gap``,
+``corner_near`` and ``lattice_gap`` send one clipped sliver 40 times each,
+``slivers`` 400 slivers across a corner of a clip rectangle, and ``adverse``
+the 200 hulls of a search of 12,000 random clipped slivers with the most
+lines walked per stamp and the most leading empty lines, four times each.
+On the RTL before four lines per cycle and four slots (commit b286840)
+these cases fail with 38 to 1,523 idle cycles, and on commit 4e3d6db none
+has an idle cycle (run record ``rast_clip_throughput``). The sustained rate
+is shown on these streams, not proven for every hull. A case whose vector
+files are missing fails.
 
 Netlist checks
 ==============
