@@ -120,6 +120,78 @@ proc eco_gate_lower {margin reach_limit} {
   return [llength $late]
 }
 
+# Worst setup slack of the paths that a gate's registers launch
+proc eco_launch_slack {sinks} {
+  set worst 1e9
+  foreach sink $sinks {
+    set pin [get_pins [string map {/CLK /QN} $sink]]
+    if {[llength $pin]} {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  return $worst
+}
+
+# Clock gates whose registers launch paths that miss setup, behind a gated
+# branch that comes late, go one buffer up their branch in a round that
+# starts with a setup miss, where the placement estimate shows the launch
+# gaining and the registers'
+# own inputs and the enable keeping setup, and the registers stay within
+# reach_limit of the mean arrival at FF (port registers among them). Hold
+# is left to the repair below.
+proc eco_gate_raise {reach_limit} {
+  set block [ord::get_db_block]
+  set early {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
+      continue
+    }
+    set sinks [gate_lift_sinks $gate]
+    if {[llength $sinks] && [eco_launch_slack $sinks] < 0} {
+      lappend early $gate $sinks
+    }
+  }
+  if {![llength $early]} {
+    return 0
+  }
+  set all {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend all "[$inst getName]/CLK"
+    }
+  }
+  set mean [gate_lift_mean $all]
+  set raised 0
+  foreach {gate sinks} $early {
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    set driver [gate_lift_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    estimate_parasitics -placement
+    set before [eco_launch_slack $sinks]
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set after [eco_launch_slack $sinks]
+    set setup [expr {min([gate_lift_slack $sinks max], [get_property [get_pins [$gate getName]/ENA] slack_max])}]
+    set reach [gate_lift_reach $sinks $mean]
+    if {$after <= $before || $setup < 0 || $reach eq "" || abs($reach) > $reach_limit} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      puts [format "eco: %s stays, one level up gives its launch %+.1f ps, its inputs and enable %.1f ps" \
+              [$gate getName] [expr {$after - $before}] $setup]
+      continue
+    }
+    incr raised
+    puts [format "eco: %s one level up, launch %.1f ps gains %.1f ps, registers reach %+.1f ps" \
+            [$gate getName] $before [expr {$after - $before}] $reach]
+  }
+  return $raised
+}
+
 # Tile clock pins on extracted parasitics. Routed clock wires moved the
 # tiles of two groups 20 to 30 ps late against their copies, against the
 # global-route estimate that the last trim used. A late pin goes one level
@@ -267,6 +339,11 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 
   if {$round == 1 && [eco_gate_lower $::env(ECO_SETUP_MARGIN) 30]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+  }
+  if {[worst_slack -max] < 0 && [eco_gate_raise 30]} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ECO_SPEF)
     }
