@@ -522,7 +522,7 @@ top-vt: $(TOP_FINAL)/rast_top.gds
 
 # Every broadcast copy of the final netlist against its register
 top-clones: $(TOP_FINAL)/rast_top.gds
-	python3 scripts/check_clones.py $(TOP_FINAL)/rast_top.v | tee $(TOP_FINAL)/clones.txt
+	python3 scripts/check_clones.py $(TOP_FINAL)/rast_top.v $(addprefix --liberty ,$(TYPICAL_LIBS)) | tee $(TOP_FINAL)/clones.txt
 
 top-cts: $(TOP_CTS)/summary.txt
 

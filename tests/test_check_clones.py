@@ -27,10 +27,64 @@ endmodule
 """
 
 
-def run(tmp_path, text):
+def run(tmp_path, text, *args):
     netlist = tmp_path / "top.v"
     netlist.write_text(text)
-    return subprocess.run([sys.executable, str(SCRIPT), str(netlist)], capture_output=True, text=True)
+    return subprocess.run([sys.executable, str(SCRIPT), str(netlist), *args], capture_output=True, text=True)
+
+
+# Functions of a few cells, in the form of the kit's Liberty files
+LIBERTY = """library (cells) {
+  cell (AND2x2_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A * B)"; }
+  }
+  cell (OR2x2_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(A) + (B)"; }
+  }
+  cell (NOR2xp33_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (Y) { direction : output; function : "(!A * !B)"; }
+  }
+  cell (INVx1_ASAP7_75t_L) {
+    pin (A) { direction : input; }
+    pin (Y) { direction : output; function : "(!A)"; }
+  }
+}
+"""
+
+# The register loads AND(a, b); the repair rebuilt the copy's logic
+REBUILT = GOOD.replace("  BUFx2_ASAP7_75t_L buf2 (.A(d), .Y(d1));", """  AND2x2_ASAP7_75t_L and1 (.A(d), .B(e), .Y(d0));
+  INVx1_ASAP7_75t_L inv1 (.A(d), .Y(dn));
+  INVx1_ASAP7_75t_L inv2 (.A(e), .Y(en));
+  NOR2xp33_ASAP7_75t_L nor1 (.A(dn), .B(en), .Y(d1));""").replace(
+    "SDFHx1_ASAP7_75t_L \\r[0]  (.CLK(g0), .QN(q0), .D(d),", "SDFHx1_ASAP7_75t_L \\r[0]  (.CLK(g0), .QN(q0), .D(d0),")
+
+
+def test_rebuilt_logic_of_the_same_function_passes(tmp_path):
+    liberty = tmp_path / "cells.lib"
+    liberty.write_text(LIBERTY)
+    result = run(tmp_path, REBUILT, "--liberty", str(liberty))
+    assert result.returncode == 0, result.stdout
+    assert "0 faults, 1 with rebuilt logic of the same function" in result.stdout
+
+
+def test_rebuilt_logic_of_another_function_fails(tmp_path):
+    liberty = tmp_path / "cells.lib"
+    liberty.write_text(LIBERTY.replace('"(!A * !B)"', '"(!A) + (!B)"'))
+    result = run(tmp_path, REBUILT, "--liberty", str(liberty))
+    assert result.returncode == 1
+    assert "a different function" in result.stdout
+
+
+def test_rebuilt_logic_without_liberty_fails(tmp_path):
+    result = run(tmp_path, REBUILT)
+    assert result.returncode == 1
+    assert "cannot decide" in result.stdout
 
 
 def test_copies_pass(tmp_path):
