@@ -73,3 +73,7 @@ rast_top_live_b,rast_top,sign-off slack,0.0093,0,0.0081,,,133706.9,9dfc755 state
 rast_top_balance_spare,rast_top,final report,0.0113,0,0.0079,,,133704.1,98da4ef: ECO and final step on the routed database of rast_signoff_621f00d's flow; copies of u_tile_3 and u_tile_5 +15.5 and -16.4 ps against the 15 ps window
 rast_signoff_621f00d,rast_tile,sign-off,0.0568,0,0.0084,,0,4149.1,621f00d clean checkout; SIGNOFF PASS (lock N/A outside the project's parent folder); signoff run --release SIGNOFF PASS; power 7.509 mW
 rast_signoff_621f00d,rast_top,sign-off,0.0093,0,0.0081,,0,133706.9,621f00d clean checkout; SIGNOFF FAIL on clocks (port skew 51.6 ps; clock slew 81.9 ps at TT) with rtl open; copy window and flat hold fail; power 136.0 mW
+rast_top_slots4_a,rast_top,final report,-0.0526,-2.1935,0.0059,189,0,,4e3d6db with ee2212e to 701b235 (four slots, four lines per cycle, span FIFO of 20): tri_valid to the queue's gate enables -52.6 ps, traverser to issue -37.3 ps with 60 to 80 ps of skew; area not kept
+rast_tile_hold10,rast_tile,sign-off,0.0572,0,0.0119,,0,4179.0,74fba24: tile hold repaired with 10 ps of margin; SIGNOFF PASS; power 7.590 mW
+rast_top_slots4_b,rast_top,sign-off slack,-0.0072,-0.0097,0.0080,384,0,136282.6,949f028 and 74fba24: queue gates from registers; 3 endpoints from the head registers to setup's vertex differences after the ECO's hold repair; copies of group A +19.2 to +28.3 ps
+rast_top_slots4_c,rast_top,final report,0.0031,0,0.0050,384,0,136304.0,4b866a6: ECO and final step again on the routed database of rast_top_slots4_b; the head gate one level up; clone check 0 faults (2 rebuilt copies of the same function); copies of group A up to +28 ps
