@@ -1,6 +1,6 @@
-=====================================
+======================================
 Denmarkstrait-RAST design review table
-=====================================
+======================================
 
 .. sectnum::
 

@@ -1,6 +1,6 @@
-=======================================
+==========================================
 Denmarkstrait-RAST interface specification
-=======================================
+==========================================
 
 .. sectnum::
 

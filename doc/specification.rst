@@ -418,10 +418,11 @@ Sizes
 The lane count is 16, as planned, because the first synthesis of the tile
 came to 22,142 cells, under the limit of 24,500 that would have called for
 fewer lanes. Rebalancing the lane's stages for timing then added 12% (radix-4
-partial products formed a stage early), which the table includes. The top level came to far more than its planned 20,000 cells,
-because exact span computation, three triangle slots and time-shared setup
-multipliers cost more than the plan allowed. The planned sizes are corrected
-as the following table gives. The tile's figure comes from its synthesis
+partial products formed a stage early), which the table includes. The top
+level came to far more than its planned 20,000 cells, because exact span
+computation at four lines per cycle, four triangle slots and time-shared
+setup multipliers cost more than the plan allowed. The planned sizes are
+corrected as the following table gives. The tile's figure comes from its synthesis
 after rebalancing, and the top's from its synthesis at an aim of 90% of the
 period after the pipeline cuts of the setup, issue and span units, both with
 LVT cells at SS.
@@ -430,16 +431,19 @@ LVT cells at SS.
 Level         Planned      Synthesized    Main contents
 ============= ============ ============== ======================================
 Tile (one)    24,000       24,996         17 stages, 3,423 flops, 16 clock gates
-Top logic     20,000       55,606         8,667 registers
-Block         400,000      about 455,500  16 tiles and the top logic
+Top logic     20,000       66,986         10,440 registers
+Block         400,000      about 466,400  16 tiles and the top logic
 ============= ============ ============== ======================================
 
-The synthesized counts are those of sign-off's ``size`` check in run
-``rast_signoff_d7f9162``. The top had 49,816 cells in run
-``rast_top_closure``; the traverser's skip of empty end lines raised its
-synthesized area from 7,527 to 8,378 um2, which is most of the growth. After scan,
-the clock trees and repair the routed tile holds 28,629 cells and the top
-80,144, about 538,000 placed cells in the block.
+The synthesized counts are those of sign-off's ``size`` check (buffers and
+ties aside) in run ``rast_signoff_33193f9``. The top's count is over the 1.5
+times the planned 40,000 cells of its sign-off limits, which double the
+requirements' estimate of 20,000, and that check is listed open in
+``signoff/pending``. The four-line span engine, its span FIFO and the fourth
+slot raised the top from 55,606 cells (run ``rast_signoff_d7f9162``) and its
+synthesized area from 7,499 to 9,472 um2. After scan, the clock trees and
+repair the routed tile holds 28,804 cells and the top 102,814, about 563,700
+placed cells in the block.
 
 Tile floorplan
 --------------

@@ -3,34 +3,34 @@ rast_tile,bench_tile_latency_cycles,17
 rast_tile,bench_tile_latency_max_cycles,17
 rast_tile,bench_tile_latency_min_cycles,17
 rast_tile,bench_tile_latency_stamps,12890
-rast_tile,cell_area_um2,4160.61
+rast_tile,cell_area_um2,4179.01
 rast_tile,core_area_um2,7279.5
 rast_tile,die_area_um2,7652.75
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.008373
+rast_tile,hold_slack_ns,0.011893
 rast_tile,period_ns,1
-rast_tile,power_mw,8.93293
-rast_tile,setup_slack_ns,0.056981
-rast_tile,synth_cells,24996
-rast_tile,timed_endpoints,13766
-rast_tile,wire_length_um,111247
+rast_tile,power_mw,7.5901
+rast_tile,setup_slack_ns,0.057238
+rast_tile,synth_cells,24960
+rast_tile,timed_endpoints,13706
+rast_tile,wire_length_um,112782
 rast_top,bench_latency_cycles,22
 rast_top,bench_latency_max_cycles,22
 rast_top,bench_latency_min_cycles,22
 rast_top,bench_latency_stamps,8
 rast_top,bench_px_per_cycle,16
-rast_top,cell_area_um2,11045.5
+rast_top,cell_area_um2,13860
 rast_top,core_area_um2,245799
 rast_top,die_area_um2,256044
 rast_top,excepted_endpoints,356
 rast_top,exceptions,8
-rast_top,hold_slack_ns,0.008295
+rast_top,hold_slack_ns,0.00499
 rast_top,latency_spread_cycles,0
 rast_top,max_delays_ns,11
 rast_top,period_ns,1
-rast_top,power_mw,159.341
-rast_top,setup_slack_ns,0.015009
-rast_top,synth_cells,55606
-rast_top,timed_endpoints,57588
-rast_top,wire_length_um,1.14438e+06
+rast_top,power_mw,139.933
+rast_top,setup_slack_ns,0.00336
+rast_top,synth_cells,67859
+rast_top,timed_endpoints,64724
+rast_top,wire_length_um,1.28673e+06
