@@ -259,7 +259,8 @@ computes the bound, saturated to the box, with a 10-step restoring division
 in four register stages for a group of four lines per cycle into a span FIFO
 of 20 entries. The FIFO keeps four entries for each group in the dividers and
 gets back those that the group does not fill when it leaves them, so that
-four groups can be in the dividers while four spans wait for issue. Empty
+four groups can be in the dividers while four spans wait for issue. A cycle
+that skips leading lines sends no group to the dividers. Empty
 lines produce no span, and the span engine moves to the next triangle without
 a gap cycle. A hull whose first stamps lie far from its top vertex, for
 example beyond a clip edge, costs no search cycles.
@@ -284,29 +285,37 @@ the constants of its slot (gradients, plane and edge start values, box and
 clip masks) are registered in the issue unit, so that the stamp's origin
 products start from registers. It issues only while a credit is free.
 
-One stamp per cycle is sustained on a stream of hulls while the span engine
-finishes each hull within the cycles of the hull's stamps and each hull's
-first span is ready when the hull before it has issued its last stamp. The
-engine spends on a hull one cycle for lines 0 to 3, at most four skip cycles
-and one cycle for every further four lines up to the last line with a stamp.
-Lines between two lines with stamps can hold no stamp themselves: a sliver
-cut by the clip rectangle across its length can pass between the pixel
-centres of two stamps on some of its lines, so that a hull of eight stamps
-may be walked across more than twice as many lines (17 in the case
-``lattice_gap`` below). Four lines per cycle cover that, and
-the fourth slot covers the skip cycles and the lines before the first stamp.
+While credits are free, a running stream of hulls with 8 or more stamps is
+issued at one stamp per cycle (requirement 4) whenever the line engine
+finishes each hull in no more cycles than the hull has stamps. The engine
+spends one cycle on lines 0 to 3, one cycle on each skip of leading empty
+lines (at most four), and one cycle on each further group of four lines up to
+the hull's last line with a stamp. A hull of eight stamps whose walk takes
+all four skips and three further groups thus needs exactly eight cycles. A
+hull whose stamps lie more than four lines apart on average, such as a
+sliver thinner than a pixel that passes between the pixel centres of most of
+its lines, needs more engine cycles than it has stamps and is issued at the
+engine's rate of four lines per cycle.
 
-The datapath unit bench shows one stamp per cycle, counted from the first
-stamp of the second hull of each stream with credits always free, on
-streams of hulls with 8 or more stamps, clipped or not: the cases
-``corner_far``, ``corner_gap``, ``corner_near`` and ``lattice_gap`` (one clipped
-sliver 40 times each), ``slivers`` (400 slivers across a corner of a clip
-rectangle), ``adverse`` (the 200 hulls, four times each, that a search of
-12,000 random clipped slivers finds with the most lines walked per stamp,
-up to 1.9, and the most leading empty lines, up to 166), ``eight``, ``minimum`` and
-``stream``. The first hull of a stream starts with the pipeline empty, so
-its second stamp may wait for a line further on. The sustained rate is
-shown on these streams, not proven for every hull.
+After an idle pipeline the span FIFO is empty, so the start of a stream can
+lose cycles before the first stamp of its second hull. Their number is the
+excess of the second hull's engine cycles before its first stamp over the
+first hull's, at most four skip cycles and the groups of lines without a
+stamp before the second hull's first stamp, plus the gaps of the first
+hull's walk between its lines with stamps. On the datapath bench's cases the
+start costs at most one cycle (``lattice_gap`` and ``adverse``, whose first
+hull has its second stamp eight lines after its first).
+
+The datapath unit bench checks one stamp per cycle from the first stamp of
+each stream's second hull, with credits always free, on streams of hulls
+with 8 or more stamps, clipped or not: ``corner_far``, ``corner_gap``,
+``corner_near`` and ``lattice_gap`` (one clipped sliver 40 times each),
+``stride_cols``, ``stride_rows``, ``stride_wide`` and ``stride_late`` (hulls of
+eight stamps whose walk takes all four skips, 48 times each), ``slivers``
+(400 slivers across a corner of a clip rectangle), ``adverse`` (the 200
+hulls, four times each, that a search of 12,000 random clipped slivers finds
+with the most lines walked per stamp, up to 1.9, and the most leading empty
+lines, up to 166), ``eight``, ``minimum`` and ``stream``.
 
 Pipeline and latency
 ====================

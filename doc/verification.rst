@@ -120,14 +120,19 @@ credits always free and fails on any idle cycle between the first stamp of
 a stream's second hull and its last stamp; the first hull starts with the
 pipeline empty and is left out. Its cases ``corner_far``, ``corner_gap``,
 ``corner_near`` and ``lattice_gap`` send one clipped sliver 40 times each,
-``slivers`` 400 slivers across a corner of a clip rectangle, and ``adverse``
+``slivers`` 400 slivers across a corner of a clip rectangle, ``adverse``
 the 200 hulls of a search of 12,000 random clipped slivers with the most
-lines walked per stamp and the most leading empty lines, four times each.
-On the RTL before four lines per cycle and four slots (commit b286840)
-these cases fail with 38 to 1,523 idle cycles, and on commit 4e3d6db none
-has an idle cycle (run record ``rast_clip_throughput``). The sustained rate
-is shown on these streams, not proven for every hull. A case whose vector
-files are missing fails.
+lines walked per stamp and the most leading empty lines, four times each,
+and ``stride_cols``, ``stride_rows``, ``stride_wide`` and ``stride_late`` one
+hull of eight stamps 48 times each, whose walk takes all four skips and
+needs exactly eight engine cycles. On the RTL before four lines per cycle
+and four slots (commit b286840) the first six cases fail with 38 to 1,523
+idle cycles (run record ``rast_clip_throughput``), and on the RTL whose skip
+cycles still sent a group to the dividers the four stride cases fail with
+23 to 31 (run record ``rast_stride_throughput``). The rule of the
+specification (section Issue) is checked on these streams and on the
+uncommitted streams of that run record; it is not proven. A case whose
+vector files are missing fails.
 
 Netlist checks
 ==============

@@ -223,6 +223,25 @@ CORNER_STREAMS = {
 }
 
 
+# Streams of hulls of eight stamps, each sent 48 times, whose walk takes all
+# four skip strides (256, 64, 16 and 4 lines) and then three groups of four
+# lines: the line engine needs exactly as many cycles as the hull has
+# stamps, so a stall of the engine costs an issue cycle. Clip rectangles as
+# (xmin, xmax, ymin, ymax).
+STRIDE_STREAMS = {
+    "stride_cols": ([(3523, 1440), (53187, 51594), (53188, 51595)], (0, 1630, 1486, 4095)),
+    "stride_rows": ([(2976, 799), (46458, 55113), (5254, 3646)], (1308, 4095, 0, 1472)),
+    "stride_wide": ([(2265, 1448), (56798, 55008), (23298, 22106)], (0, 1808, 1700, 4095)),
+    "stride_late": ([(1311, 2759), (57547, 63335), (6309, 8146)], (0, 1827, 2031, 4095)),
+}
+
+
+def case_stride(name, copies=48):
+    points, clip = STRIDE_STREAMS[name]
+    word = triangle(points, CORNER_VALUES, 0, 0x10)
+    return [(word, 1, clip)] * copies
+
+
 def case_corner(name, copies=40):
     points, clip = CORNER_STREAMS[name]
     word = triangle(points, CORNER_VALUES, 0, 0x10)
@@ -363,6 +382,8 @@ def main():
         write_case(name, case_corner(name), 0)
     write_case("slivers", case_slivers(rng, 400), 0)
     write_case("adverse", case_adverse(rng, 12000, 100), 0)
+    for name in STRIDE_STREAMS:
+        write_case(name, case_stride(name), 0)
 
 
 if __name__ == "__main__":

@@ -141,7 +141,7 @@ module rast_traverser #(
   logic                         load_next;
   logic                         clk_engine;
 
-  assign launch      = engine_active & (fifo_credit >= (FIFO_INDEX+2)'(LINES));
+  assign launch      = engine_active & ~skip & (fifo_credit >= (FIFO_INDEX+2)'(LINES));
   assign last_group  = (({1'b0, engine_line} + 11'(LINES - 1)) >= {1'b0, engine_line_max}) | tail_empty;
   assign load_next   = (~engine_active | (launch & last_group)) & (slots_ready != '0);
 
@@ -193,9 +193,10 @@ module rast_traverser #(
 
   // The shortest stride is four lines, and every wider one implies the
   // narrower ones, so the widest taken stride is the one below the first
-  // stride not taken. A group may go to the dividers in the same cycle; its
-  // lines lie inside the stride and give no span. A skip leaves at least
-  // four lines of the box, so it never ends the walk.
+  // stride not taken. No group goes to the dividers in a skip cycle: its
+  // lines lie inside the stride and give no span, and it would hold four
+  // entries of the span queue until it left the dividers. A skip leaves at
+  // least four lines of the box, so it never ends the walk.
   assign skip = engine_active & ~engine_fresh & ~tail_empty & stride_take[1][1];
 
   for (genvar i = 1; i <= DIGITS; i++) begin : g_advance

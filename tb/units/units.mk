@@ -21,6 +21,10 @@ UNIT_RUNS := \
   tb_datapath:+case=lattice_gap \
   tb_datapath:+case=slivers \
   tb_datapath:+case=adverse \
+  tb_datapath:+case=stride_cols \
+  tb_datapath:+case=stride_rows \
+  tb_datapath:+case=stride_wide \
+  tb_datapath:+case=stride_late \
   tb_datapath:+case=stream,+reset_at=3000
 
 .PHONY: units
