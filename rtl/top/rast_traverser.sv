@@ -118,8 +118,6 @@ module rast_traverser #(
   logic        [9:0]            engine_line_max;
   logic        [9:0]            engine_run_max;
   logic signed [16:0]           engine_alpha [3];
-  logic signed [16:0]           engine_step [3];
-  logic signed [18:0]           engine_step3 [3];
   logic signed [29:0]           engine_num [3][LINES];
   logic signed [16:0]           engine_beta [3];
   logic signed [18:0]           engine_beta3 [3];
@@ -168,21 +166,30 @@ module rast_traverser #(
   // the box follows it. Leading empty lines of any count below 4^(DIGITS+1)
   // then take at most DIGITS cycles; fewer than four left go with the next
   // group.
+
+  // With room = -lead - 1, lead + c*beta*2^k < 0 holds exactly when
+  // c*beta <= room >> k, a comparison of the 17-bit beta
+  logic [2:0][31:0] lead_room;
+
+  for (genvar j = 0; j < 3; j++) begin : g_room
+    assign lead_room[j] = ~engine_lead[j];
+  end
+
   for (genvar i = 1; i <= DIGITS; i++) begin : g_digit
     for (genvar d = 1; d <= 3; d++) begin : g_stride
       logic [2:0] clear;
 
       for (genvar j = 0; j < 3; j++) begin : g_edge
-        logic signed [31:0] reach;
+        logic reach_fits;
 
         if (d == 1) begin : g_one
-          assign reach = 32'(engine_beta[j]) <<< (2*i);
+          assign reach_fits = 32'($unsigned(engine_beta[j])) <= (lead_room[j] >> (2*i));
         end else if (d == 2) begin : g_two
-          assign reach = 32'(engine_beta[j]) <<< (2*i + 1);
+          assign reach_fits = 32'($unsigned(engine_beta[j])) <= (lead_room[j] >> (2*i + 1));
         end else begin : g_three
-          assign reach = 32'(engine_beta3[j]) <<< (2*i);
+          assign reach_fits = 32'($unsigned(engine_beta3[j])) <= (lead_room[j] >> (2*i));
         end
-        assign clear[j] = (engine_beta[j] > 17'sd0) & ((engine_lead[j] + reach) < 32'sd0);
+        assign clear[j] = (engine_beta[j] > 17'sd0) & engine_lead[j][31] & reach_fits;
       end
 
       assign stride_clear[i][d] = |clear;
@@ -246,22 +253,48 @@ module rast_traverser #(
   // group alone (the stride of digit 1 at 4^1), or none
   logic       moved;
   logic [1:0] move_digit;
-  logic [3:0] move_shift;
+  logic [1:0] move_index;
   logic [9:0] line_advance;
 
   always_comb begin
     moved      = launch | skip;
     move_digit = 2'd1;
-    move_shift = 4'd2;
+    move_index = 2'd0;
     for (int i = 1; i <= DIGITS; i++) begin
       for (int d = 1; d <= 3; d++) begin
         if (advance[i][d]) begin
           move_digit = 2'(d);
-          move_shift = 4'(2*i);
+          move_index = 2'(i - 1);
         end
       end
     end
-    line_advance = moved ? 10'(move_digit) << move_shift : 10'd0;
+    line_advance = moved ? 10'(move_digit) << (4'd2 + {1'b0, move_index, 1'b0}) : 10'd0;
+  end
+
+  // Beta times the lines moved; N of a lower bound (alpha > 0) moves by
+  // -beta per line and of an upper bound by +beta
+  logic signed [31:0] beta_move [3];
+  logic signed [31:0] step_move [3];
+
+  for (genvar j = 0; j < 3; j++) begin : g_move
+    logic signed [18:0] beta_digit;
+    logic signed [31:0] beta_shifted;
+
+    assign beta_digit = (move_digit == 2'd1) ? 19'(engine_beta[j]) :
+                        (move_digit == 2'd2) ? 19'(engine_beta[j]) <<< 1 :
+                                               engine_beta3[j];
+
+    always_comb begin
+      case (move_index)
+        2'd0:    beta_shifted = 32'(beta_digit) <<< 2;
+        2'd1:    beta_shifted = 32'(beta_digit) <<< 4;
+        2'd2:    beta_shifted = 32'(beta_digit) <<< 6;
+        default: beta_shifted = 32'(beta_digit) <<< 8;
+      endcase
+    end
+
+    assign beta_move[j] = moved ? beta_shifted : 32'sd0;
+    assign step_move[j] = (engine_alpha[j] > 17'sd0) ? -beta_move[j] : beta_move[j];
   end
 
   always_ff @(posedge clk_engine) begin
@@ -271,31 +304,17 @@ module rast_traverser #(
       engine_line_max <= load_walk ? load_width : load_height;
       engine_run_max  <= load_walk ? load_height : load_width;
       engine_alpha    <= load_alpha;
-      engine_step     <= load_step;
-      engine_step3    <= load_step3;
       engine_num      <= load_num;
       engine_beta     <= load_beta;
       engine_beta3    <= load_beta3;
       engine_lead     <= load_lead;
     end else begin
       engine_line <= engine_line + line_advance;
-      // N moves by step per line, -beta for a lower bound (alpha > 0) and
-      // +beta for an upper bound
       for (int j = 0; j < 3; j++) begin
-        logic signed [31:0] step_move;
-        logic signed [31:0] beta_move;
-        step_move = !moved          ? 32'sd0 :
-                    move_digit == 1 ? 32'(engine_step[j]) <<< move_shift :
-                    move_digit == 2 ? 32'(engine_step[j]) <<< (move_shift + 4'd1) :
-                                      32'(engine_step3[j]) <<< move_shift;
-        beta_move = !moved          ? 32'sd0 :
-                    move_digit == 1 ? 32'(engine_beta[j]) <<< move_shift :
-                    move_digit == 2 ? 32'(engine_beta[j]) <<< (move_shift + 4'd1) :
-                                      32'(engine_beta3[j]) <<< move_shift;
         for (int line = 0; line < LINES; line++) begin
-          engine_num[j][line] <= engine_num[j][line] + 30'(step_move);
+          engine_num[j][line] <= engine_num[j][line] + 30'(step_move[j]);
         end
-        engine_lead[j] <= engine_lead[j] + margin_product[j] + beta_move;
+        engine_lead[j] <= engine_lead[j] + margin_product[j] + beta_move[j];
       end
     end
   end
