@@ -5,7 +5,7 @@
 module rast_traverser #(
   parameter int          SLOTS      = 4,
   parameter int          FIFO_DEPTH = 20,
-  parameter logic [10:0] BREAKS     = 11'b11001001000
+  parameter logic [10:0] BREAKS     = 11'b10100100100
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -52,10 +52,8 @@ module rast_traverser #(
   logic signed [35:0]           load_c [3];
   logic signed [16:0]           load_alpha [3];
   logic signed [16:0]           load_beta [3];
-  logic signed [16:0]           load_step [3];
   logic signed [18:0]           load_beta3 [3];
-  logic signed [18:0]           load_step3 [3];
-  logic signed [29:0]           load_num [3][LINES];
+  logic signed [29:0]           load_first [3];
   logic signed [31:0]           load_lead [3];
 
   assign load_fields = slot_data[load_slot*SLOT_BITS +: SLOT_BITS];
@@ -69,8 +67,8 @@ module rast_traverser #(
   // For alpha > 0 that is run >= ceil(-K/(64*alpha)) = floor(N/alpha) with
   // N = alpha - 1 - floor(K/64); for alpha <= 0 it is run <= floor(N/|alpha|)
   // with N = floor(K/64). Dividing by 64 first is exact, and N moves by
-  // -beta or +beta from line to line. The engine keeps N of each of the
-  // LINES lines of its next group.
+  // -beta or +beta from line to line. The engine keeps N of the first line
+  // of its next group.
   for (genvar j = 0; j < 3; j++) begin : g_load
     logic signed [29:0] k_scaled;
     logic signed [29:0] na;
@@ -81,21 +79,9 @@ module rast_traverser #(
     assign load_alpha[j] = load_walk ? load_b[j] : load_a[j];
     assign load_beta[j]  = load_walk ? load_a[j] : load_b[j];
     assign k_scaled      = load_c[j][35:6];
-    assign load_step[j]  = (load_alpha[j] > 17'sd0) ? -load_beta[j] : load_beta[j];
     assign load_beta3[j] = 19'(load_beta[j]) + (19'(load_beta[j]) <<< 1);
-    assign load_step3[j] = 19'(load_step[j]) + (19'(load_step[j]) <<< 1);
     assign na            = (load_alpha[j] > 17'sd0) ? 30'(load_alpha[j]) + ~k_scaled : k_scaled;
-    for (genvar line = 0; line < LINES; line++) begin : g_line
-      if (line == 0) begin : g_first
-        assign load_num[j][line] = na;
-      end else if (line == 1) begin : g_second
-        assign load_num[j][line] = na + 30'(load_step[j]);
-      end else if (line == 2) begin : g_third
-        assign load_num[j][line] = na + (30'(load_step[j]) <<< 1);
-      end else begin : g_fourth
-        assign load_num[j][line] = na + 30'(load_step3[j]);
-      end
-    end
+    assign load_first[j] = na;
     assign load_lead[j]  = 32'(k_scaled) - 32'(load_beta[j]);
   end
 
@@ -118,7 +104,7 @@ module rast_traverser #(
   logic        [9:0]            engine_line_max;
   logic        [9:0]            engine_run_max;
   logic signed [16:0]           engine_alpha [3];
-  logic signed [29:0]           engine_num [3][LINES];
+  logic signed [29:0]           engine_num [3];
   logic signed [16:0]           engine_beta [3];
   logic signed [18:0]           engine_beta3 [3];
   logic signed [31:0]           engine_lead [3];
@@ -304,16 +290,14 @@ module rast_traverser #(
       engine_line_max <= load_walk ? load_width : load_height;
       engine_run_max  <= load_walk ? load_height : load_width;
       engine_alpha    <= load_alpha;
-      engine_num      <= load_num;
+      engine_num      <= load_first;
       engine_beta     <= load_beta;
       engine_beta3    <= load_beta3;
       engine_lead     <= load_lead;
     end else begin
       engine_line <= engine_line + line_advance;
       for (int j = 0; j < 3; j++) begin
-        for (int line = 0; line < LINES; line++) begin
-          engine_num[j][line] <= engine_num[j][line] + 30'(step_move[j]);
-        end
+        engine_num[j]  <= engine_num[j] + 30'(step_move[j]);
         engine_lead[j] <= engine_lead[j] + margin_product[j] + beta_move[j];
       end
     end
@@ -342,11 +326,24 @@ module rast_traverser #(
     assign divisor = engine_alpha[j][16] ? 16'(-engine_alpha[j]) : engine_alpha[j][15:0];
 
     // A negative N frees a lower bound and empties an upper one
+    // Line l of the group has N + l*step, the first register of the
+    // dividers comes after two steps to leave room for the sum
     for (genvar line = 0; line < LINES; line++) begin : g_line
       logic signed [29:0] numerator;
+      logic signed [29:0] offset;
       logic               saturated;
 
-      assign numerator = engine_num[j][line];
+      if (line == 0) begin : g_first
+        assign offset = '0;
+      end else if (line == 1) begin : g_second
+        assign offset = 30'(engine_beta[j]);
+      end else if (line == 2) begin : g_third
+        assign offset = 30'(engine_beta[j]) <<< 1;
+      end else begin : g_fourth
+        assign offset = 30'(engine_beta3[j]);
+      end
+
+      assign numerator = (engine_alpha[j] > 17'sd0) ? engine_num[j] - offset : engine_num[j] + offset;
       assign saturated = numerator[28:10] >= 19'(divisor);
 
       always_comb begin
