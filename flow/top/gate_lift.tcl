@@ -92,7 +92,7 @@ proc gate_lift_slack {sinks kind} {
   return $worst
 }
 
-proc gate_lift {limit} {
+proc gate_lift {limit reach_limit} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
 
@@ -162,8 +162,15 @@ proc gate_lift {limit} {
   puts "gate_lift: $lifted gates moved up the tree"
 
   # Gates whose registers still miss hold, as on paths from input ports,
-  # go up further while hold improves and their enable and registers keep
-  # setup slack
+  # go up further while hold improves, their enable and registers keep
+  # setup slack and the registers come no earlier than reach_limit before
+  # the mean at FF. The triangle queue's tail gate went two levels up
+  # without that limit, and its registers came -60.1 ps from the mean at
+  # SS, where port skew is judged (50 ps at most), against -39.8 ps at FF
+  # on the ECO's estimate and -32.4 ps on the final extraction (run
+  # rast_signoff_33193f9): SS reads 1.5 to 1.9 times FF. 25 ps at FF is 38
+  # to 47 ps at SS. Hold of those port paths is left to the repair, which
+  # pads the inputs.
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [string match u_broadcast.* [$gate getName]]} {
       continue
@@ -190,9 +197,10 @@ proc gate_lift {limit} {
       estimate_parasitics -placement
       set raised [gate_lift_slack $sinks min]
       set setup [expr {min([gate_lift_slack $sinks max], [get_property [get_pins [$gate getName]/ENA] slack_max])}]
-      if {$raised <= $hold || $setup < 0} {
-        puts [format "gate_lift: %s stays, a level up gives hold %.1f ps and setup %.1f ps" [$gate getName] \
-          $raised $setup]
+      set reach [gate_lift_reach $sinks $mean]
+      if {$raised <= $hold || $setup < 0 || $reach eq "" || $reach < -$reach_limit} {
+        puts [format "gate_lift: %s stays, a level up gives hold %.1f ps, setup %.1f ps and reach %s ps" [$gate getName] \
+          $raised $setup [expr {$reach eq "" ? "none" : [format %+.1f $reach]}]]
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement

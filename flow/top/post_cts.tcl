@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 
 # Late gated branches first, then the budgets again on the changed tree
 source $::env(TOP_FLOW_DIR)/gate_lift.tcl
-gate_lift $::env(GATE_LIFT_LIMIT)
+gate_lift $::env(GATE_LIFT_LIMIT) 25
 gate_lower 30
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
