@@ -7,7 +7,7 @@
 # The ECO first sets each tile's clock pin against the latest copies of its
 # group (tile_clock_edge late), and this step then delays every leaf whose
 # copies launch before the middle of the captures of the group's tiles: one
-# or two delay buffers between the leaf buffer and its copies, beside the
+# to three delay buffers between the leaf buffer and its copies, beside the
 # leaf. The ECO stage calls it on extracted parasitics,
 # with tile_clock.tcl sourced.
 #
@@ -23,10 +23,15 @@
 # Each edit is tried on placement estimates for all leaves at once, one cell
 # at a time, and its effect is read as the difference against the same
 # estimates without it. That difference is added to the extracted arrival.
-# An edit is taken only if the clock slew at the leaf's copies stays within
-# the larger of slew_limit and the slew without it, at the slowest corner
-# loaded: weak delay buffers that drove a whole leaf gave its copies 82 ps
-# at TT against sign-off's 60 ps.
+# An edit is taken only if the clock slew at every copy of the leaf stays
+# within slew_limit over slew_margin, or within the leaf's slew without it,
+# at the slowest corner loaded. A BUFx6f trialled at 58.5 ps at its first
+# copy gave its 19 copies up to 96.6 ps at SS and 88.3 ps at TT once routed
+# (run rast_signoff_33193f9), and on the 80 leaves edited there the routed
+# worst-copy slew at SS was up to 1.64 times the trial's estimate, with TT
+# at 0.91 times SS, so the margin is 1.5. Without the second bound the
+# leaves of group A's crowded region, which estimate high, took no edit and
+# their copies stayed up to 62 ps early.
 
 # Drivers of the copies' clocks ("leaves") of each group, by group key (the
 # sorted list of its tiles), with the copies of each leaf
@@ -63,12 +68,12 @@ proc copy_balance_arrivals {leaves} {
   return $arrivals
 }
 
-# Clock slew at the first copy of each leaf, the largest over the loaded
-# corners
+# Worst clock slew over the copies of each leaf, the largest over the
+# loaded corners
 proc copy_balance_slews {leaves} {
   set slews {}
   dict for {leaf copies} $leaves {
-    dict set slews $leaf [get_property [get_pins [lindex $copies 0]/CLK] slew_max]
+    dict set slews $leaf [tcl::mathfunc::max {*}[lmap copy $copies {get_property [get_pins $copy/CLK] slew_max}]]
   }
   return $slews
 }
@@ -169,7 +174,7 @@ proc copy_balance_pending {tiles tables tol} {
 }
 
 # One pass. Leaves more than TOL ps before their group's target get the one
-# or two delay buffers that bring them closest to it, if that brings them
+# to three delay buffers that bring them closest to it, if that brings them
 # closer by more than SPARE. Two leaves of group A 6 ps early took a buffer
 # trialled at +5.9 and +5.2 ps and came out at +17.4 and +16.1 ps (run
 # rast_signoff_621f00d), so an edit that gains less than the misjudgement
@@ -185,8 +190,9 @@ proc copy_balance_pending {tiles tables tol} {
 # (build top_balance6). Returns the number of leaves edited. TAG names the
 # new buffers and nets. The caller reads the extracted parasitics again
 # afterwards.
-proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0}} {
+proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0} {slew_margin 1.5}} {
   set first {}
+  set copies_of {}
   set errors {}
   set limits {}
   set early {}
@@ -195,6 +201,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
     dict for {leaf error} $group_errors {
       if {$error < -$tol} {
         dict set first $leaf [lindex [dict get $leaves $leaf] 0]
+        dict set copies_of $leaf [dict get $leaves $leaf]
         dict set errors $leaf $error
         dict set limits $leaf [expr {$first_capture + $window - $spare - $target}]
         lappend early $leaf
@@ -211,39 +218,45 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
 
   estimate_parasitics -placement
   set base [copy_balance_arrivals $samples]
-  set base_slew [copy_balance_slews $samples]
+  set base_slew [copy_balance_slews $copies_of]
 
-  # Trials: each cell, once and twice, after every early leaf
+  # Trials after every early leaf: each cell once or twice, and once or
+  # twice ahead of the strongest cell, which then drives the copies. The
+  # weak cells give the delay, and the strong one keeps a leaf of 20 to 25
+  # copies within the slew limit, where a lone BUFx6f gave 68 to 81 ps at
+  # TT once routed (builds of 25 December).
+  set strong [lindex $cells end]
+  set chains {}
+  foreach cell $cells {
+    lappend chains [list $cell] [list $cell $cell]
+    if {$cell ne $strong} {
+      lappend chains [list $cell $strong] [list $cell $cell $strong]
+    }
+  }
   set best {}
   dict for {leaf error} $errors {
     dict set best $leaf [list keep $error]
   }
-  foreach stages {1 2} {
-    if {![llength $early]} {
-      break
-    }
-    foreach cell $cells {
-      set chain [lrepeat $stages $cell]
-      foreach leaf $early {
-        set count 0
-        foreach stage $chain {
-          copy_balance_add [dict get $first $leaf] $stage ${leaf}_trial[incr count]
-        }
+  foreach chain $chains {
+    foreach leaf $early {
+      set count 0
+      foreach stage $chain {
+        copy_balance_add [dict get $first $leaf] $stage ${leaf}_trial[incr count]
       }
-      estimate_parasitics -placement
-      set trial [copy_balance_arrivals $samples]
-      set trial_slew [copy_balance_slews $samples]
-      foreach leaf $early {
-        set left [expr {[dict get $errors $leaf] + [dict get $trial $leaf] - [dict get $base $leaf] + $bias}]
-        set gain [expr {[lindex [dict get $best $leaf] 0] eq "keep" ? $spare : 0.0}]
-        set sharp [expr {[dict get $trial_slew $leaf] <= max($slew_limit, [dict get $base_slew $leaf])}]
-        if {abs($left) + $gain < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]
-            && $sharp} {
-          dict set best $leaf [list [list add $chain] $left]
-        }
-        foreach stage $chain {
-          copy_balance_undo [dict get $first $leaf]
-        }
+    }
+    estimate_parasitics -placement
+    set trial [copy_balance_arrivals $samples]
+    set trial_slew [copy_balance_slews $copies_of]
+    foreach leaf $early {
+      set left [expr {[dict get $errors $leaf] + [dict get $trial $leaf] - [dict get $base $leaf] + $bias}]
+      set gain [expr {[lindex [dict get $best $leaf] 0] eq "keep" ? $spare : 0.0}]
+      set sharp [expr {[dict get $trial_slew $leaf] <= max($slew_limit / $slew_margin, [dict get $base_slew $leaf])}]
+      if {abs($left) + $gain < abs([lindex [dict get $best $leaf] 1]) && $left <= [dict get $limits $leaf]
+          && $sharp} {
+        dict set best $leaf [list [list add $chain] $left]
+      }
+      foreach stage $chain {
+        copy_balance_undo [dict get $first $leaf]
       }
     }
   }
