@@ -257,7 +257,9 @@ running coordinate from below or above by a ceiling or floor of a linear
 function of the row index divided by ``64*|a_j|``. A pipelined divider per edge
 computes the bound, saturated to the box, with a 10-step restoring division
 in four register stages for a group of four lines per cycle into a span FIFO
-of 20 entries. The FIFO keeps four entries for each group in the dividers and
+of 20 entries. The engine keeps the numerator of a group's first line, and
+each divider's first stage adds the other lines' offsets ahead of two
+restoring steps. The FIFO keeps four entries for each group in the dividers and
 gets back those that the group does not fill when it leaves them, so that
 four groups can be in the dividers while four spans wait for issue. A cycle
 that skips leading lines sends no group to the dividers. Empty
@@ -428,7 +430,7 @@ The lane count is 16, as planned, because the first synthesis of the tile
 came to 22,142 cells, under the limit of 24,500 that would have called for
 fewer lanes. Rebalancing the lane's stages for timing then added 12% (radix-4
 partial products formed a stage early), which the table includes. The top
-level came to far more than its planned 20,000 cells, because exact span
+level came to three times its planned 20,000 cells, because exact span
 computation at four lines per cycle, four triangle slots and time-shared
 setup multipliers cost more than the plan allowed. The planned sizes are
 corrected as the following table gives. The tile's figure comes from its synthesis
@@ -440,19 +442,16 @@ LVT cells at SS.
 Level         Planned      Synthesized    Main contents
 ============= ============ ============== ======================================
 Tile (one)    24,000       24,996         17 stages, 3,423 flops, 16 clock gates
-Top logic     20,000       66,986         10,440 registers
-Block         400,000      about 466,400  16 tiles and the top logic
+Top logic     20,000       59,910         10,062 registers
+Block         400,000      about 459,800  16 tiles and the top logic
 ============= ============ ============== ======================================
 
 The synthesized counts are those of sign-off's ``size`` check (buffers and
-ties aside) in run ``rast_signoff_33193f9``. The top's count is over the 1.5
-times the planned 40,000 cells of its sign-off limits, which double the
-requirements' estimate of 20,000, and that check is listed open in
-``signoff/pending``. The four-line span engine, its span FIFO and the fourth
-slot raised the top from 55,606 cells (run ``rast_signoff_d7f9162``) and its
-synthesized area from 7,499 to 9,472 um2. After scan, the clock trees and
-repair the routed tile holds 28,804 cells and the top 102,814, about 563,700
-placed cells in the block.
+ties aside) in run ``rast_signoff_7eeb782``. The top's count lies within the 60,000
+cells that its sign-off limits allow, 1.5 times their planned 40,000, which
+double the requirements' estimate of 20,000. After scan, the clock trees and repair the
+routed tile holds 28,804 cells and the top 91,369, about
+552,200 placed cells in the block.
 
 Tile floorplan
 --------------
