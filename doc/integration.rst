@@ -9,7 +9,7 @@ Block
 
 ``rast_top`` is the stroke rasterizer of the vector graphics unit, built on
 ASAP7 for 1.0 GHz. It contains 16 hardened instances of the pixel lane
-``rast_tile`` (``u_tile_0`` to ``u_tile_15``) and 66,986 cells of top logic
+``rast_tile`` (``u_tile_0`` to ``u_tile_15``) and 59,910 cells of top logic
 after synthesis, in an L-shaped outline whose notch is left to the blend
 unit. The ports and registers are specified in the interface specification,
 and the inside of the block in the block specification.
@@ -164,11 +164,11 @@ the group C copy of the broadcast clock gate.
 Power
 -----
 
-On the sustained workload of the top testbench the block draws 139.9 mW at
+On the sustained workload of the top testbench the block draws 139.1 mW at
 1.0 GHz in mode func at the TT corner (sign-off power check, run
-``rast_signoff_33193f9``). This is 0.82 W/mm2 over the L. Sign-off counts
+``rast_signoff_7eeb782``). This is 0.82 W/mm2 over the L. Sign-off counts
 each tile with the 7.59 mW of the tile's own workload, so the 16 tiles
-account for 121.4 mW and the top logic for 18.5 mW. The activity comes from
+account for 121.4 mW and the top logic for 17.7 mW. The activity comes from
 a simulation without cell delays, so glitch power is not included. The
 other figures of this datasheet come from run ``rast_signoff_ce2a236`` of
 release 1.1 unless a section names another run.

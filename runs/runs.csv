@@ -77,3 +77,8 @@ rast_top_slots4_a,rast_top,final report,-0.0526,-2.1935,0.0059,189,0,,4e3d6db wi
 rast_tile_hold10,rast_tile,sign-off,0.0572,0,0.0119,,0,4179.0,74fba24: tile hold repaired with 10 ps of margin; SIGNOFF PASS; power 7.590 mW
 rast_top_slots4_b,rast_top,sign-off slack,-0.0072,-0.0097,0.0080,384,0,136282.6,949f028 and 74fba24: queue gates from registers; 3 endpoints from the head registers to setup's vertex differences after the ECO's hold repair; copies of group A +19.2 to +28.3 ps
 rast_top_slots4_c,rast_top,final report,0.0031,0,0.0050,384,0,136304.0,4b866a6: ECO and final step again on the routed database of rast_top_slots4_b; the head gate one level up; clone check 0 faults (2 rebuilt copies of the same function); copies of group A up to +28 ps
+rast_top_gate_trial_a,rast_top,final report,0.0108,0,0.0080,,0,134901.2,05a2bed: gate lift and copy balance unchanged; port skew 84.1 ps at SS and clock slew 81.0 ps at TT by the project's measurement; copies -19.0 to +18.3 ps
+rast_top_gate_trial_b,rast_top,final report,0.0136,0,0.0081,,0,,05a2bed with the gate lift limit and the copy balance's slew at every copy within 40 ps: skew 27.1 ps; slew 68.5 ps; copies -60.6 to +3.7 ps; area not kept
+rast_top_gate_trial_c,rast_top,final report,0.0106,0,0.0064,,0,,as b with delay chains ending in a BUFx12f: skew 27.2 ps; slew 70.0 ps; copies -62.1 to +3.7 ps; area not kept
+rast_top_gate_trial_d,rast_top,final report,0.0135,0,0.0080,,0,,gate lift limit with the copy balance of 05a2bed: skew 27.8 ps; slew 114.4 ps; copies -37.3 to +20.4 ps; area not kept
+rast_signoff_7eeb782,rast_top,sign-off,0.0099,0,0.0080,,0,135049.6,7eeb782 clean checkout; SIGNOFF FAIL on clocks (clock slew 75.0 ps at TT on 14 pins; port skew 27.9 ps) with rtl open; size 59,910 cells; copies -37.1 to +23.3 ps; power 139.1 mW
