@@ -288,25 +288,35 @@ clip masks) are registered in the issue unit, so that the stamp's origin
 products start from registers. It issues only while a credit is free.
 
 While credits are free, a running stream of hulls with 8 or more stamps is
-issued at one stamp per cycle (requirement 4) whenever the line engine
-finishes each hull in no more cycles than the hull has stamps. The engine
-spends one cycle on lines 0 to 3, one cycle on each skip of leading empty
-lines (at most four), and one cycle on each further group of four lines up to
-the hull's last line with a stamp. A hull of eight stamps whose walk takes
-all four skips and three further groups thus needs exactly eight cycles. A
-hull whose stamps lie more than four lines apart on average, such as a
-sliver thinner than a pixel that passes between the pixel centres of most of
-its lines, needs more engine cycles than it has stamps and is issued at the
-engine's rate of four lines per cycle.
+issued at one stamp per cycle (requirement 4). The line engine spends one
+cycle on lines 0 to 3, one cycle on each skip of leading empty lines (at
+most four), and one cycle on each further group of four lines up to the
+group whose next line a falling edge empties or that holds the last line of
+the box. Lines 0 to 3 end the walk only when the box has no further line. A
+hull of eight stamps whose walk takes all four skips and three further
+groups thus needs exactly eight cycles.
 
-After an idle pipeline the span FIFO is empty, so the start of a stream can
-lose cycles before the first stamp of its second hull. Their number is the
-excess of the second hull's engine cycles before its first stamp over the
-first hull's, at most four skip cycles and the groups of lines without a
-stamp before the second hull's first stamp, plus the gaps of the first
-hull's walk between its lines with stamps. On the datapath bench's cases the
-start costs at most one cycle (``lattice_gap`` and ``adverse``, whose first
-hull has its second stamp eight lines after its first).
+Setup takes one triangle per frame of 8 cycles, and a stamp can be issued at
+the earliest 30 cycles after setup takes its hull, plus the engine cycles
+spent on the hull before the group of lines that holds the stamp. The start
+lead of a hull is the largest of these engine cycles over its stamps, each
+less the number of the hull's stamps ahead of it. It is 5 for the hull of
+``stride_cols``, whose first stamp follows four skips, and 1 for the hull of
+``lattice_gap``, whose second stamp lies two groups after its first.
+
+After an idle pipeline a hull can have a start lead up to a margin without
+holding up the issue. The margin starts as the first hull's engine cycles
+before its first stamp, and each hull widens it by at least the number of its
+stamps beyond both 8 and its engine cycles. A hull whose start lead exceeds
+the margin waits for the difference, wherever it lies in the stream, and the
+margin grows by that wait. Where setup waits for a free slot the margin is cut
+back, but never below a frame, which the fourth slot keeps (section Setup
+timing). The start of a stream thus costs in all at most the largest start
+lead of its hulls less the first hull's engine cycles before its first stamp,
+provided that no start lead exceeds a frame. The largest start lead found on
+hulls of 8 or more stamps is 5. Requirement 4 sets no figure for this cost. On
+the datapath bench's cases the start costs at most one cycle, inside the first
+hull of ``lattice_gap`` and of ``adverse``, whose start lead is 1.
 
 The datapath unit bench checks one stamp per cycle from the first stamp of
 each stream's second hull, with credits always free, on streams of hulls
