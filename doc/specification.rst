@@ -276,7 +276,8 @@ of a hull on, it tests in each cycle the strides of ``d*4^i`` lines (``d`` 1 to
 3, ``i`` 1 to 4, that is 4 to 768 lines) against the rising edges and moves by
 the widest stride whose last line is still empty, and it ends the box at the
 first line that a falling edge empties. Leading empty lines of any number up
-to 1,023 thus cost at most four cycles and trailing ones none.
+to 1,023 thus cost at most four cycles, and trailing lines that a falling
+edge empties cost none.
 
 Issue
 -----
