@@ -43,6 +43,9 @@ endef
 # The stock flow runs its steps with laypnr in place of openroad.
 LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) PNR_TOOL=laypnr
 
+# Procs of the layout scripts that stand on the tool's own commands
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout_script,SCRIPT,LOG) runs one OpenROAD script
 define layout_script
 	$(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
