@@ -468,7 +468,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$
                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	$(call stamp,$@,flow/top/eco.tcl flow/top/gate_lift.tcl flow/top/copy_balance.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
+	$(call stamp,$@,flow/top/eco.tcl flow/top/gate_lift.tcl flow/top/copy_balance.tcl flow/top/tile_clock.tcl flow/top/parasitics.tcl flow/scripts/extract_spef.tcl $(LAYOUT_HOOKS) $(TOP_SDC),$(TOP_DONT_USE) $(TOP_HOLD_CELLS) $(TOP_CLOCK_DELAY_CELLS) setup 10 hold 8)
 
 $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
@@ -477,7 +477,7 @@ $(TOP_ECO)/summary.txt: $(TOP_ROUTED)/drc.txt $(TOP_BUILD)/stamps/eco
 	SET_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_HOLD_CELLS="$(TOP_HOLD_CELLS)" ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
 	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" FAST_LIB_FILES="$(TOP_FAST)" TILE_CLOCK_WINDOW=15 \
-	TILE_CLOCK_DELAY_CELLS="$(TOP_CLOCK_DELAY_CELLS)" TOP_FLOW_DIR=flow/top \
+	TILE_CLOCK_DELAY_CELLS="$(TOP_CLOCK_DELAY_CELLS)" TOP_FLOW_DIR=flow/top LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(call layout_script,flow/top/eco.tcl,$(TOP_ECO)/eco.log)
 	cp $(TOP_ECO)/rast_top.odb $(TOP_RESULTS)/5_route.odb
 	grep '^eco:' $(TOP_ECO)/eco.log > $@

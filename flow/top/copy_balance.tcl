@@ -4,8 +4,8 @@
 # The copies of a group hang on 20 to 30 leaf buffers under the group's
 # clock gate. Within a leaf their arrivals lie within about 2 ps, but the
 # leaves of one group spread over 12 to 21 ps at FF (run rast_signoff_76db317).
-# The ECO first sets each tile's clock pin against the latest copies of its
-# group (tile_clock_edge late), and this step then delays every leaf whose
+# The ECO first sets the clock pins of each group's tiles against its
+# copies (tile_clock_group_trim), and this step then delays every leaf whose
 # copies launch before the middle of the captures of the group's tiles: one
 # to three delay buffers between the leaf buffer and its copies, beside the
 # leaf. The ECO stage calls it on extracted parasitics,
@@ -21,7 +21,7 @@
 # that were not edited kept their arrival within 0.1 ps (top_balance3).
 #
 # Each edit is tried on placement estimates for all leaves at once, one cell
-# at a time, and its effect is read as the difference against the same
+# at a time and legalized, and its effect is read as the difference against the same
 # estimates without it. That difference is added to the extracted arrival.
 # An edit is taken only if the clock slew at every copy of the leaf stays
 # within slew_limit over slew_margin, or within the leaf's slew without it,
@@ -76,14 +76,6 @@ proc copy_balance_slews {leaves} {
     dict set slews $leaf [tcl::mathfunc::max {*}[lmap copy $copies {get_property [get_pins $copy/CLK] slew_max}]]
   }
   return $slews
-}
-
-# First-stage capture of a tile at FF
-proc copy_balance_capture {tile tables} {
-  set pin [get_pins [$tile getName]/clk]
-  set slew [get_property $pin slew_max]
-  set inside [expr {([tile_clock_look_up [lindex $tables 0] $slew] + [tile_clock_look_up [lindex $tables 1] $slew]) / 2.0}]
-  expr {[tile_clock_arrival $pin] + $inside}
 }
 
 # Runs SCRIPT with the dont_touch flag of INST cleared, since the delay
@@ -142,7 +134,7 @@ proc copy_balance_undo {first} {
 proc copy_balance_state {tiles tables {tag ""}} {
   set state {}
   dict for {members leaves} [copy_balance_groups $tiles] {
-    set captures [lmap tile $members {copy_balance_capture $tile $tables}]
+    set captures [lmap tile $members {tile_clock_capture $tile $tables}]
     set target [expr {([tcl::mathfunc::min {*}$captures] + [tcl::mathfunc::max {*}$captures]) / 2.0}]
     set arrivals [copy_balance_arrivals $leaves]
     set errors {}
@@ -237,6 +229,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
   dict for {leaf error} $errors {
     dict set best $leaf [list keep $error]
   }
+  set places [tile_clock_places]
   foreach chain $chains {
     foreach leaf $early {
       set count 0
@@ -244,6 +237,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
         copy_balance_add [dict get $first $leaf] $stage ${leaf}_trial[incr count]
       }
     }
+    detailed_placement -incremental
     estimate_parasitics -placement
     set trial [copy_balance_arrivals $samples]
     set trial_slew [copy_balance_slews $copies_of]
@@ -259,6 +253,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
         copy_balance_undo [dict get $first $leaf]
       }
     }
+    tile_clock_restore $places
   }
 
   # The edits that stay
@@ -283,6 +278,7 @@ proc copy_balance {tiles tables tol bias spare window cells tag {slew_limit 60.0
     incr edits
     puts [format "copy_balance: %s %s %s, from %+.1f to %+.1f ps with the bias" $tag $leaf $what $before $left]
   }
+  detailed_placement -incremental
   estimate_parasitics -placement
   return $edits
 }

@@ -4,7 +4,10 @@
 # Environment: ECO_ODB, ECO_OUT, ECO_SDC, ECO_SPEF, ECO_DRC, ECO_LEFS, SLOW_LIBS,
 # FAST_LIBS, SET_RC, RCX_RULES, DONT_USE_CELLS, ECO_HOLD_CELLS,
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, and FAST_LIB_FILES, TILE_CLOCK_WINDOW,
-# TILE_CLOCK_DELAY_CELLS and TOP_FLOW_DIR for the tile clock trim.
+# TILE_CLOCK_DELAY_CELLS and TOP_FLOW_DIR for the tile clock trim, and
+# LAYOUT_HOOKS.
+
+source $::env(LAYOUT_HOOKS)
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -194,14 +197,12 @@ proc eco_gate_raise {reach_limit} {
 
 # Tile clock pins on extracted parasitics. Routed clock wires moved the
 # tiles of two groups 20 to 30 ps late against their copies, against the
-# global-route estimate that the last trim used. A late pin goes one level
-# up the tree before the repair, so that the repair sees the new clocks.
+# global-route estimate that the last trim used.
 source $::env(TOP_FLOW_DIR)/tile_clock.tcl
 set file [open [tile_clock_view]]
 set lines [split [read $file] \n]
 close $file
 set tables [list [tile_clock_table $lines min_clock_tree_path] [tile_clock_table $lines max_clock_tree_path]]
-set aim [expr {$::env(TILE_CLOCK_WINDOW) / 3.0}]
 set block [ord::get_db_block]
 set tiles {}
 foreach inst [$block getInsts] {
@@ -213,55 +214,81 @@ proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-# The tile pins are set against the latest copy of their group
-# (tile_clock_edge late): a pin whose latest copy comes more than the aim
-# after its capture gets a delay buffer, and one that captures more than
-# the window less the aim after it moves up. A tile pin moves by about 20
-# ps an edit, and the trials misjudge it by as much, so the late side is
-# left wide: the balance below delays the copies towards the tile.
-# Once the pins stand, the leaves of the early
-# copies are delayed towards the middle of the captures of their group's
-# tiles (copy_balance.tcl). Pins change in three rounds at most, and the copies
-# in three more; a round edits either, never both. Every round repairs
-# setup and hold, routes the touched nets again and extracts, and a last
-# round can win back what the clock edits cost. Rounds end once every tile
-# and every leaf is within its aim and timing is met.
+# The pins of each group are set together against the group's copies
+# (tile_clock_group_trim): a group whose latest copy comes more than the
+# limit after its first capture, or whose captures lie too far apart for
+# the balance to bring every early copy within the limit of its last
+# capture, takes the set of pin edits that serves it best. Once the pins
+# stand, the leaves of the early copies are delayed towards the middle of
+# the captures of their group's tiles (copy_balance.tcl). Pins change in
+# three rounds at most, and the copies in three more. A round edits either,
+# never both. Every round repairs setup and hold, routes the touched nets
+# again and extracts, and a last round can win back what the clock edits
+# cost. Rounds end once every group and every leaf is within its aim and
+# timing is met.
+
+# Buffers and gates of the clock tree are held in place through the ECO's
+# legalizations. Balance edits that moved leaf buffers of group A had its
+# trunk net routed again, and its leaves that took no edit came out 8 to
+# 15 ps later.
+set ::eco_firm {}
+proc eco_hold_clock_tree {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [tile_clock_driver $net]
+        if {$driver eq "" || [dict exists $held $driver] || [[$driver getMaster] isBlock]} {
+          break
+        }
+        dict set held $driver 1
+        if {[$driver getPlacementStatus] eq "PLACED"} {
+          $driver setPlacementStatus FIRM
+          dict set ::eco_firm [$driver getName] 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  return [dict size $held]
+}
+
 source $::env(TOP_FLOW_DIR)/copy_balance.tcl
-set ::tile_clock_edge late
-set late_aim [expr {$::env(TILE_CLOCK_WINDOW) - $aim}]
 set balance_aim 3.0
 set balance_bias 3.0
 set balance_spare 6.0
+set pin_residual [expr {$balance_aim + $balance_spare}]
+set pin_reach 30.0
+set pin_limit [expr {$::env(TILE_CLOCK_WINDOW) - $balance_aim}]
+set pin_gain 2.0
+set trunk_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set balance_rounds 0
 set pin_rounds 0
 for {set round 1} {$round <= 8} {incr round} {
-  set late {}
-  set early {}
+  set pins 0
   set balance 0
   if {$pin_rounds < 3} {
-    foreach tile $tiles {
-      set offset [tile_clock_offset $tile [tile_clock_copies $tile] $tables]
-      if {$offset < -$late_aim} {
-        lappend late $tile $offset
-      } elseif {$offset > $aim} {
-        lappend early $tile $offset
-      }
-    }
-    if {[llength $late] || [llength $early]} {
-      incr pin_rounds
-    } else {
+    set pins [tile_clock_groups_pending $tiles $tables $pin_residual $pin_reach $pin_limit]
+    if {!$pins} {
       set pin_rounds 3
     }
   }
-  if {![llength $late] && ![llength $early] && $balance_rounds < 3} {
+  if {!$pins && $balance_rounds < 3} {
     set balance [copy_balance_pending $tiles $tables $balance_aim]
-    if {$balance} {
-      incr balance_rounds
-    } else {
+    if {!$balance} {
       set balance_rounds 3
     }
   }
-  if {$round > 1 && !$balance && ![llength $late] && ![llength $early] && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {$round > 1 && !$pins && !$balance && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     break
   }
 
@@ -276,63 +303,35 @@ for {set round 1} {$round <= 8} {incr round} {
 
   remove_fillers
   global_route -start_incremental
+  eco_hold_clock_tree
+
+  # A round whose pin trim finds no edit that gains balances the copies
+  if {$pins} {
+    set edits [tile_clock_group_trim $tiles $tables $::env(TILE_CLOCK_DELAY_CELLS) $trunk_cells $pin_residual $pin_reach \
+                 $pin_limit $pin_gain eco$round]
+    puts "eco: round $round, $pins groups of tiles over their limit, $edits pins edited"
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    incr pin_rounds
+    if {!$edits} {
+      set pin_rounds 3
+      if {$balance_rounds < 3} {
+        set balance [copy_balance_pending $tiles $tables $balance_aim]
+        if {!$balance} {
+          set balance_rounds 3
+        }
+      }
+    }
+  }
 
   if {$balance} {
+    incr balance_rounds
     set edits [copy_balance $tiles $tables $balance_aim $balance_bias $balance_spare $::env(TILE_CLOCK_WINDOW) $::env(TILE_CLOCK_DELAY_CELLS) eco$round]
     puts "eco: round $round, $balance leaves of the copies early, $edits edited"
     if {!$edits} {
       set balance_rounds 3
     }
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(ECO_SPEF)
-    }
-  }
-
-  foreach {tile offset} $late {
-    set net [[$tile findITerm clk] getNet]
-    set driver [tile_clock_driver $net]
-    if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
-      tile_clock_move $tile [[$driver findITerm A] getNet]
-      puts [format "eco: round %d, %s clock pin one level up from offset %+.1f ps" $round [$tile getName] $offset]
-    }
-  }
-
-  # An early pin gets the delay cell that leaves the smallest offset. The
-  # trials are read on placement estimates, against the pin without the
-  # cell on the same estimates, and that difference is taken off the
-  # extracted offset. An edited net loses its extracted parasitics, and
-  # trials read over such nets added 15 to 40 ps less than the routed cell
-  # and its wire to the pin. Run rast_top_int7 left three tiles 16 ps early.
-  if {[llength $early]} {
-    estimate_parasitics -placement
-  }
-  foreach {tile offset} $early {
-    set name [$tile getName]
-    set net [[$tile findITerm clk] getNet]
-    set spot [tile_clock_spot $tile]
-    set copies [tile_clock_copies $tile]
-    set base [tile_clock_offset $tile $copies $tables]
-    set best ""
-    foreach cell $::env(TILE_CLOCK_DELAY_CELLS) {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $spot \
-        -buffer_name ${name}_clock_eco$round -net_name ${name}_clock_eco$round
-      estimate_parasitics -placement
-      set trial [expr {$offset - $base + [tile_clock_offset $tile $copies $tables]}]
-      if {$best eq "" || abs($trial) < abs($best_offset)} {
-        set best $cell
-        set best_offset $trial
-      }
-      tile_clock_move $tile $net
-      estimate_parasitics -placement
-    }
-    if {abs($best_offset) < abs($offset)} {
-      set_dont_touch [insert_buffer -buffer_cell $best -load_pins [get_pins $name/clk] -location $spot \
-                        -buffer_name ${name}_clock_eco$round -net_name ${name}_clock_eco$round]
-      estimate_parasitics -placement
-      puts [format "eco: round %d, %s clock pin behind %s from offset %+.1f to %+.1f ps" $round $name $best $offset $best_offset]
-    }
-  }
-  if {[llength $early]} {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ECO_SPEF)
     }
@@ -378,14 +377,14 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   set count_before [llength [$block getInsts]]
-  begin_trial
+  layout_trial_begin
   repair_design
   set added [expr {[llength [$block getInsts]] - $count_before}]
   if {$added > 500} {
-    end_trial -undo
+    layout_trial_end undo
     puts "eco: round $round, slew repair on [dict size $violating] nets taken back after $added cells"
   } else {
-    end_trial -keep
+    layout_trial_end keep
     puts "eco: round $round, slew repair on [dict size $violating] nets added $added cells"
   }
   foreach net $held {
@@ -434,9 +433,18 @@ for {set round 1} {$round <= 8} {incr round} {
   eco_report "round $round"
 }
 
-foreach tile $tiles {
-  puts [format "eco: %s latest copy %+.1f ps" [$tile getName] [tile_clock_offset $tile [tile_clock_copies $tile] $tables]]
+foreach group [tile_clock_groups $tiles $tables] {
+  lassign $group members latest earliest captures
+  puts [format "eco: tiles %s, latest copy %.1f ps, captures %.1f to %.1f ps" [join [lmap tile $members {$tile getName}] ,] \
+    $latest [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
 }
 eco_report rerouted
+
+foreach name [dict keys $::eco_firm] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 write_db $::env(ECO_OUT)

@@ -9,7 +9,9 @@
 # up the tree while it is late and given delay buffers while it is early.
 # Insertion delays come from the tile's fast view. The trim runs after the
 # clock tree on placement estimates, and again after global routing, where
-# every edit is routed at once.
+# every edit is routed at once. On the extracted routed database the ECO
+# stage sets the four pins of each group together instead
+# (tile_clock_group_trim).
 
 set ::tile_clock_wires placement
 
@@ -139,20 +141,13 @@ proc tile_clock_copies {tile} {
 }
 
 # Launch of the copies minus the tile's first-stage capture: midrange of the
-# copies, so that the worst copy sits as close as it can. With
-# ::tile_clock_edge set to late, the latest copy instead, for the ECO stage,
-# whose copy balance then delays the early copies towards the tile.
-set ::tile_clock_edge middle
+# copies, so that the worst copy sits as close as it can
 proc tile_clock_offset {tile copies tables} {
   set pin [get_pins [$tile getName]/clk]
   set slew [get_property $pin slew_max]
   set inside [expr {([tile_clock_look_up [lindex $tables 0] $slew] + [tile_clock_look_up [lindex $tables 1] $slew]) / 2.0}]
   set launches [lmap copy $copies {tile_clock_arrival [get_pins $copy/CLK]}]
-  if {$::tile_clock_edge eq "late"} {
-    set middle [tcl::mathfunc::max {*}$launches]
-  } else {
-    set middle [expr {([tcl::mathfunc::min {*}$launches] + [tcl::mathfunc::max {*}$launches]) / 2.0}]
-  }
+  set middle [expr {([tcl::mathfunc::min {*}$launches] + [tcl::mathfunc::max {*}$launches]) / 2.0}]
   expr {$middle - [tile_clock_arrival $pin] - $inside}
 }
 
@@ -417,4 +412,393 @@ proc tile_clock_trim {} {
       puts "tile_clock: [$tile getName] stays outside +-$window ps"
     }
   }
+}
+
+# ===========================================================================
+# Trim of a group's pins together
+# ===========================================================================
+
+# First-stage capture of a tile at FF
+proc tile_clock_capture {tile tables} {
+  set pin [get_pins [$tile getName]/clk]
+  set slew [get_property $pin slew_max]
+  set inside [expr {([tile_clock_look_up [lindex $tables 0] $slew] + [tile_clock_look_up [lindex $tables 1] $slew]) / 2.0}]
+  expr {[tile_clock_arrival $pin] + $inside}
+}
+
+# Cell places, so that a trial's legalization can be taken back
+proc tile_clock_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc tile_clock_restore {places} {
+  dict for {inst place} $places {
+    lassign $place x y orient
+    if {[$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+    }
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      $inst setLocation $x $y
+    }
+  }
+}
+
+# Tiles that share their copies, with the latest and earliest copy and each
+# tile's capture on the parasitics loaded now
+proc tile_clock_groups {tiles tables} {
+  set groups {}
+  foreach tile $tiles {
+    dict lappend groups [lsort [tile_clock_copies $tile]] $tile
+  }
+  set result {}
+  dict for {copies members} $groups {
+    set launches [lmap copy $copies {tile_clock_arrival [get_pins $copy/CLK]}]
+    lappend result [list $members [tcl::mathfunc::max {*}$launches] [tcl::mathfunc::min {*}$launches] \
+                      [lmap tile $members {tile_clock_capture $tile $tables}]]
+  }
+  return $result
+}
+
+# Worst copy against a capture that a group can reach: its latest copy
+# after its first capture, or its earliest copy before its last capture.
+# The copy balance brings an early copy to within RESIDUAL of the middle of
+# the captures, but by at most REACH ps (three delay buffers).
+proc tile_clock_group_cost {latest earliest captures residual reach} {
+  set first [tcl::mathfunc::min {*}$captures]
+  set last [tcl::mathfunc::max {*}$captures]
+  set balanced [expr {min(($first + $last) / 2.0 - $residual, $earliest + $reach)}]
+  expr {max($latest - $first, $last - $balanced)}
+}
+
+# Clock slew at the pins of TILES, the largest over the loaded corners. With
+# BEFORE, the slews from an earlier call, whether each pin stays within the
+# clock slew limit over the copy balance's margin, 60 / 1.5 ps, or within
+# its slew before the edit. Sign-off judges register pins only, but a
+# resized leaf of group A that passed a limit of 60 ps at its trial gave
+# two tile pins 84 ps at SS and 59 ps at TT once routed.
+proc tile_clock_sharp {tiles {before ""}} {
+  set slews [lmap tile $tiles {get_property [get_pins [$tile getName]/clk] slew_max}]
+  if {$before eq ""} {
+    return $slews
+  }
+  foreach slew $slews old $before {
+    if {$slew > max(60.0 / 1.5, $old)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Edits of one pin and their change of its capture, read on placement
+# estimates against the pin without the edit. A delay buffer is legalized
+# before it is read: the spot beside a pin of group A is taken by the
+# group's copies, and buffers placed there without legalization landed 25
+# to 36 um away once placed and added 20 to 35 ps against trials of 7 to
+# 12 ps (build of run rast_signoff_7eeb782).
+proc tile_clock_options {tile tables cells} {
+  set name [$tile getName]
+  set iterm [$tile findITerm clk]
+  set net [$iterm getNet]
+  estimate_parasitics -placement
+  set base [tile_clock_capture $tile $tables]
+  set sharp [tile_clock_sharp [list $tile]]
+  set options [list none 0.0]
+  set places [tile_clock_places]
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location [tile_clock_spot $tile] \
+      -buffer_name ${name}_clock_trial -net_name ${name}_clock_trial
+    detailed_placement -incremental
+    estimate_parasitics -placement
+    if {[tile_clock_sharp [list $tile] $sharp]} {
+      lappend options $cell [expr {[tile_clock_capture $tile $tables] - $base}]
+    }
+    tile_clock_move $tile $net
+    tile_clock_restore $places
+  }
+
+  set driver [tile_clock_driver $net]
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    if {[tile_clock_sharp [list $tile] $sharp]} {
+      lappend options up [expr {[tile_clock_capture $tile $tables] - $base}]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $options
+}
+
+# Other sizes of the buffers that drive only the group's clock pins, and
+# the change of each member's capture, read on placement estimates. They
+# move a pin by a few ps, where a delay buffer beside it adds 15 to 30.
+proc tile_clock_resizes {members tables cells} {
+  set drivers {}
+  foreach tile $members {
+    set driver [tile_clock_driver [[$tile findITerm clk] getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [dict exists $drivers $driver]} {
+      continue
+    }
+    set own 1
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $members} {
+        set own 0
+      }
+    }
+    if {$own} {
+      dict set drivers $driver 1
+    }
+  }
+
+  estimate_parasitics -placement
+  set base [lmap tile $members {tile_clock_capture $tile $tables}]
+  set sharp [tile_clock_sharp $members]
+  set places [tile_clock_places]
+  set resizes {}
+  foreach driver [dict keys $drivers] {
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set choices [list none [lmap tile $members {expr 0.0}]]
+    foreach cell $cells {
+      if {$cell eq $master} {
+        continue
+      }
+      replace_cell $name $cell
+      detailed_placement -incremental
+      estimate_parasitics -placement
+      if {[tile_clock_sharp $members $sharp]} {
+        lappend choices $cell [lmap tile $members capture $base {expr {[tile_clock_capture $tile $tables] - $capture}}]
+      }
+      replace_cell $name $master
+      tile_clock_restore $places
+    }
+    $driver setDoNotTouch $held
+    lappend resizes $driver $choices
+  }
+  return $resizes
+}
+
+# Launch of the earliest and latest copy of a group, on the parasitics
+# loaded now
+proc tile_clock_launches {copies} {
+  set launches [lmap copy $copies {tile_clock_arrival [get_pins $copy/CLK]}]
+  list [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches]
+}
+
+# Stronger cells for the buffer that drives the leaves of the group's
+# copies, and the change of the earliest and latest copy, read on placement
+# estimates. Group A's leaves hang on one BUFx8 across 70 um, and the far
+# ones launch up to 35 ps after the near ones (build of run
+# rast_signoff_7eeb782).
+proc tile_clock_trunks {members cells} {
+  set copies [tile_clock_copies [lindex $members 0]]
+  set inputs {}
+  foreach copy $copies {
+    set leaf [tile_clock_driver [[[[ord::get_db_block] findInst $copy] findITerm CLK] getNet]]
+    if {$leaf ne "" && [$leaf findITerm A] ne "NULL"} {
+      dict set inputs [[$leaf findITerm A] getNet] 1
+    }
+  }
+  set trunk ""
+  set most 0
+  dict for {net flag} $inputs {
+    set loads [llength [$net getITerms]]
+    if {$loads > $most} {
+      set most $loads
+      set trunk [tile_clock_driver $net]
+    }
+  }
+  set choices [list none 0.0 0.0]
+  if {$trunk eq "" || [$trunk findITerm A] eq "NULL"} {
+    return [list $trunk $choices]
+  }
+
+  estimate_parasitics -placement
+  lassign [tile_clock_launches $copies] earliest latest
+  set name [$trunk getName]
+  set master [[$trunk getMaster] getName]
+  set held [$trunk isDoNotTouch]
+  set places [tile_clock_places]
+  $trunk setDoNotTouch 0
+  foreach cell $cells {
+    if {$cell eq $master} {
+      continue
+    }
+    replace_cell $name $cell
+    detailed_placement -incremental
+    estimate_parasitics -placement
+    lassign [tile_clock_launches $copies] first last
+    lappend choices $cell [expr {$first - $earliest}] [expr {$last - $latest}]
+    replace_cell $name $master
+    tile_clock_restore $places
+  }
+  $trunk setDoNotTouch $held
+  list $trunk $choices
+}
+
+# Groups whose cost exceeds LIMIT on the parasitics loaded now
+proc tile_clock_groups_pending {tiles tables residual reach limit} {
+  set count 0
+  foreach group [tile_clock_groups $tiles $tables] {
+    lassign $group members latest earliest captures
+    if {[tile_clock_group_cost $latest $earliest $captures $residual $reach] > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each group over LIMIT takes the set of pin edits, at most one a pin, that
+# gives it the lowest cost, if that gains at least GAIN ps. Pins of a group
+# are judged together: single pins set against the latest copy each took a
+# buffer that overshot by a different amount, and the four captures of
+# group A ended 36 ps apart. Returns the number of edits. The caller reads
+# the extracted parasitics again afterwards.
+proc tile_clock_group_trim {tiles tables cells trunk_cells residual reach limit gain tag} {
+  set edits 0
+  foreach group [tile_clock_groups $tiles $tables] {
+    lassign $group members latest earliest captures
+    set cost [tile_clock_group_cost $latest $earliest $captures $residual $reach]
+    if {$cost <= $limit} {
+      continue
+    }
+    set options [lmap tile $members {tile_clock_options $tile $tables $cells}]
+
+    set picks {{}}
+    foreach choices $options {
+      set longer {}
+      foreach pick $picks {
+        foreach {edit delta} $choices {
+          lappend longer [linsert $pick end [list $edit $delta]]
+        }
+      }
+      set picks $longer
+    }
+    set resizes [tile_clock_resizes $members $tables $cells]
+    set sizes {{}}
+    foreach {driver choices} $resizes {
+      set longer {}
+      foreach size $sizes {
+        foreach {cell deltas} $choices {
+          lappend longer [linsert $size end [list $driver $cell $deltas]]
+        }
+      }
+      set sizes $longer
+    }
+
+    # The pin edits alone, then the drivers' sizes on top of the best of
+    # them or of none. A stronger trunk moves every copy of the group, and
+    # with it their paths into the tiles, so it is tried only where the pins
+    # cannot bring the group within its limit.
+    set best_cost $cost
+    set best_count 0
+    set best [lindex $picks 0]
+    set best_size {}
+    set best_trunk none
+    set trunk ""
+    set trunk_choices {none 0.0 0.0}
+    while {[llength $trunk_choices]} {
+      set trunk_choices [lassign $trunk_choices trunk_cell early_shift late_shift]
+      set first_copy [expr {$earliest + $early_shift}]
+      set last_copy [expr {$latest + $late_shift}]
+      set extra [expr {$trunk_cell ne "none"}]
+      set trunk_best ""
+      set trunk_best_cost ""
+      foreach pick $picks {
+        set moved [lmap capture $captures choice $pick {expr {$capture + [lindex $choice 1]}}]
+        set trial [tile_clock_group_cost $last_copy $first_copy $moved $residual $reach]
+        if {$trunk_best eq "" || $trial < $trunk_best_cost} {
+          set trunk_best $pick
+          set trunk_best_cost $trial
+        }
+      }
+      foreach pick [list $trunk_best [lindex $picks 0]] {
+        set count [expr {[llength [lsearch -all -inline -not -index 0 $pick none]] + $extra}]
+        set pinned [lmap capture $captures choice $pick {expr {$capture + [lindex $choice 1]}}]
+        foreach size $sizes {
+          set moved $pinned
+          set resized 0
+          foreach change $size {
+            lassign $change driver cell deltas
+            if {$cell ne "none"} {
+              set moved [lmap capture $moved delta $deltas {expr {$capture + $delta}}]
+              incr resized
+            }
+          }
+          set trial [tile_clock_group_cost $last_copy $first_copy $moved $residual $reach]
+          if {$trial < $best_cost - 0.05 || (abs($trial - $best_cost) <= 0.05 && $count + $resized < $best_count)} {
+            set best_cost $trial
+            set best_count [expr {$count + $resized}]
+            set best $pick
+            set best_size $size
+            set best_trunk $trunk_cell
+          }
+        }
+      }
+      if {$trunk_cell eq "none" && $trunk eq "" && $best_cost > $limit} {
+        lassign [tile_clock_trunks $members $trunk_cells] trunk choices
+        set trunk_choices [lrange $choices 3 end]
+      }
+    }
+    puts [format "tile_clock: %s group %s, latest copy %.1f ps, captures %s ps, cost %.1f ps, best %.1f ps with %d edits" \
+      $tag [join [lmap tile $members {$tile getName}] ,] $latest \
+      [join [lmap capture $captures {format %.1f $capture}] ,] $cost $best_cost $best_count]
+    if {$best_cost > $cost - $gain} {
+      continue
+    }
+
+    foreach tile $members choice $best {
+      lassign $choice edit delta
+      set name [$tile getName]
+      set net [[$tile findITerm clk] getNet]
+      switch $edit {
+        none {
+          continue
+        }
+        up {
+          tile_clock_move $tile [[[tile_clock_driver $net] findITerm A] getNet]
+        }
+        default {
+          set_dont_touch [insert_buffer -buffer_cell $edit -load_pins [get_pins $name/clk] \
+                            -location [tile_clock_spot $tile] -buffer_name ${name}_clock_$tag -net_name ${name}_clock_$tag]
+          detailed_placement -incremental
+        }
+      }
+      incr edits
+      puts [format "tile_clock: %s %s clock pin %s, %+.1f ps on the trial" $tag $name \
+        [expr {$edit eq "up" ? "one level up" : "behind $edit"}] $delta]
+    }
+    if {$best_trunk ne "none"} {
+      set held [$trunk isDoNotTouch]
+      $trunk setDoNotTouch 0
+      replace_cell [$trunk getName] $best_trunk
+      $trunk setDoNotTouch $held
+      detailed_placement -incremental
+      incr edits
+      puts [format "tile_clock: %s %s, driver of the leaves of the copies, resized to %s" $tag [$trunk getName] $best_trunk]
+    }
+    foreach change $best_size {
+      lassign $change driver cell deltas
+      if {$cell eq "none"} {
+        continue
+      }
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      replace_cell [$driver getName] $cell
+      $driver setDoNotTouch $held
+      detailed_placement -incremental
+      incr edits
+      puts [format "tile_clock: %s %s resized to %s, %s ps on the trial" $tag [$driver getName] $cell \
+        [join [lmap delta $deltas {format %+.1f $delta}] ,]]
+    }
+  }
+  estimate_parasitics -placement
+  return $edits
 }
