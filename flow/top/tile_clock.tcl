@@ -722,15 +722,30 @@ proc tile_clock_group_trim {tiles tables cells trunk_cells residual reach limit 
       foreach pick [list $trunk_best [lindex $picks 0]] {
         set count [expr {[llength [lsearch -all -inline -not -index 0 $pick none]] + $extra}]
         set pinned [lmap capture $captures choice $pick {expr {$capture + [lindex $choice 1]}}]
+        set raised {}
+        foreach tile $members choice $pick {
+          if {[lindex $choice 0] eq "up"} {
+            lappend raised [tile_clock_driver [[$tile findITerm clk] getNet]]
+          }
+        }
         foreach size $sizes {
           set moved $pinned
           set resized 0
+          # A pin that moves up leaves its driver, which may then go, so
+          # that driver keeps its size
+          set clash 0
           foreach change $size {
             lassign $change driver cell deltas
             if {$cell ne "none"} {
               set moved [lmap capture $moved delta $deltas {expr {$capture + $delta}}]
               incr resized
+              if {$driver in $raised} {
+                set clash 1
+              }
             }
+          }
+          if {$clash} {
+            continue
           }
           set trial [tile_clock_group_cost $last_copy $first_copy $moved $residual $reach]
           if {$trial < $best_cost - 0.05 || (abs($trial - $best_cost) <= 0.05 && $count + $resized < $best_count)} {
