@@ -164,11 +164,11 @@ the group C copy of the broadcast clock gate.
 Power
 -----
 
-On the sustained workload of the top testbench the block draws 139.1 mW at
+On the sustained workload of the top testbench the block draws 138.9 mW at
 1.0 GHz in mode func at the TT corner (sign-off power check, run
-``rast_signoff_7eeb782``). This is 0.82 W/mm2 over the L. Sign-off counts
+``rast_signoff_6773ac5``). This is 0.82 W/mm2 over the L. Sign-off counts
 each tile with the 7.59 mW of the tile's own workload, so the 16 tiles
-account for 121.4 mW and the top logic for 17.7 mW. The activity comes from
+account for 121.4 mW and the top logic for 17.5 mW. The activity comes from
 a simulation without cell delays, so glitch power is not included. The
 other figures of this datasheet come from run ``rast_signoff_ce2a236`` of
 release 1.1 unless a section names another run.
@@ -198,30 +198,29 @@ spreads from 384.8 ps (early) to 593.1 ps (late), and at FF from 230.3 ps to
 and 10.2 ps in the tile, against a limit of 50 ps, and 0.9 ps on ``pclk``
 against 250 ps.
 
-The top's ECO step sets each tile's clock pin against the latest broadcast
-copy of its group, and then delays the leaf buffers of the early copies
+The top's ECO step sets the clock pins of each group's four tiles together
+against the group's broadcast copies, and then delays the leaf buffers of the early copies
 towards the middle of the captures of the group's four tiles, so that every
 single copy launches within 15 ps of the capture at the first stage of each
 tile it feeds (block specification, top clock tree). The following table
 gives the tile clock report of the final database at FF by group
-(``build/top/final/tile_clock.txt``, run ``rast_signoff_ce2a236``). The
+(``build/top/final/tile_clock.txt``, run ``rast_signoff_6773ac5``). The
 offset is the centre of the copies' launch less the tile's capture, and the
 worst copy is the single copy that lies farthest from that capture.
 
 ===== ======= ================= ========= ================= ==========
 Group Lanes   Clock pin arrival Spread    Offset            Worst copy
 ===== ======= ================= ========= ================= ==========
-A     0 - 3   171.0 to 181.3 ps 13.6 ps   -3.1 to +6.9 ps   +13.7 ps
-B     4 - 7   163.0 to 166.8 ps 10.5 ps   -1.9 to +2.5 ps   +7.8 ps
-C     8 - 11  195.6 to 206.9 ps 13.7 ps   -3.8 to +5.5 ps   +12.4 ps
-D     12 - 15 175.0 to 182.2 ps 10.9 ps   -6.1 to +2.3 ps   -11.6 ps
+A     0 - 3   196.0 to 199.9 ps 15.0 ps   -1.7 to +4.1 ps   +11.6 ps
+B     4 - 7   170.1 to 172.8 ps 16.4 ps   -0.5 to +2.1 ps   +10.3 ps
+C     8 - 11  221.3 to 222.9 ps 10.3 ps   -4.5 to -2.6 ps   -9.7 ps
+D     12 - 15 199.4 to 203.8 ps 13.0 ps   -4.3 to -1.0 ps   -10.7 ps
 ===== ======= ================= ========= ================= ==========
 
-Every copy lies within the 15 ps window of every tile it feeds (-11.6 to
-+13.7 ps), and ``make top-tile-clock`` checks each copy, not only the
-centre. The margin is smallest on the late side of group A (1.3 ps at
-``u_tile_0``): the tile pins move in steps of about 20 ps, and leaves
-within 3 ps of their target take no edit. The timing
+Every copy lies within the 15 ps window of every tile it feeds (-10.7 to
++11.6 ps), and ``make top-tile-clock`` checks each copy, not only the
+centre. The margin is smallest on the late side of group A (3.4 ps at
+``u_tile_1``). The timing
 views of the tile carry its clock tree, so the paths from the copies into
 the tiles are timed with their real launch. Every input of the tiles meets
 setup by at least 168.9 ps at SS and hold by at least 27.9 ps at FF on the

@@ -458,11 +458,11 @@ Block         400,000      about 459,800  16 tiles and the top logic
 ============= ============ ============== ======================================
 
 The synthesized counts are those of sign-off's ``size`` check (buffers and
-ties aside) in run ``rast_signoff_7eeb782``. The top's count lies within the 60,000
+ties aside) in run ``rast_signoff_6773ac5``. The top's count lies within the 60,000
 cells that its sign-off limits allow, 1.5 times their planned 40,000, which
 double the requirements' estimate of 20,000. After scan, the clock trees and repair the
-routed tile holds 28,804 cells and the top 91,369, about
-552,200 placed cells in the block.
+routed tile holds 28,804 cells and the top 91,816, about
+552,700 placed cells in the block.
 
 Tile floorplan
 --------------
@@ -756,16 +756,23 @@ on extracted parasitics in the ECO stage.
 Every copy of a group feeds all four of its tiles with no logic between,
 so each copy, not only the centre of the group, must launch within 15 ps
 of each tile's first-stage capture at FF (the port budgets above). The
-copies of a group hang on 23 to 30 leaf buffers under the group's gate
-copy, and those leaves spread over 12 to 21 ps. The ECO stage therefore
-sets each tile's clock pin against the latest copy of its group, and then
-delays every leaf whose copies launch more than 3 ps before the middle of
-the group's captures by one or two buffers between the leaf and its copies
-(``flow/top/copy_balance.tcl``). An edit is taken only if its copies,
-allowing 6 ps more delay than its trial on placement estimates shows, still
-launch within the window of the group's first capture. The final check,
-``make top-tile-clock``, holds every copy to the window. The record is
-``runs/rast_top_copy_balance.rst``.
+copies of a group hang on 23 leaf buffers under the group's gate copy, all
+driven by one buffer, and those leaves spread over 18 to 36 ps once
+routed. The ECO stage therefore sets the four clock pins of a group
+together. A group whose latest copy comes more than 12 ps after its first
+capture, or whose captures lie too far apart for the balance below, takes
+the set of edits that leaves its worst copy smallest: a delay buffer or a
+move one level up for each pin, another size for a buffer that drives only
+the group's pins, and, where these cannot serve, a stronger driver of the
+leaves. It then delays every leaf whose copies launch more than 3 ps before
+the middle of the group's captures by one to three buffers between the leaf
+and its copies (``flow/top/copy_balance.tcl``). An edit of the balance is
+taken only if its copies, allowing 6 ps more delay than its trial shows,
+still launch within the window of the group's first capture. Every trial is
+legalized before it is read, no edit may raise a clock pin's slew over 40
+ps on its trial, and the buffers and gates of the clock tree keep their
+places through the stage. The final check, ``make top-tile-clock``, holds
+every copy to the window.
 
 RTL freeze
 ==========

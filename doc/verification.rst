@@ -343,4 +343,9 @@ top        the collector's cycle-21 valid without reset    the register reloads 
                                                            register is held in reset meanwhile, so
                                                            the ports differ only for a reset of
                                                            about one cycle, far under the minimum
+top        a stride digit of a skip cycle stuck at 1       the move takes the widest stride that is
+           (``rast_traverser``, ``stride_take``)           taken, since the loop that forms it lets
+                                                           the last matching digit win, so a
+                                                           narrower stride marked as well changes
+                                                           no register
 ========== =============================================== =========================================

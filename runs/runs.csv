@@ -82,3 +82,10 @@ rast_top_gate_trial_b,rast_top,final report,0.0136,0,0.0081,,0,,05a2bed with the
 rast_top_gate_trial_c,rast_top,final report,0.0106,0,0.0064,,0,,as b with delay chains ending in a BUFx12f: skew 27.2 ps; slew 70.0 ps; copies -62.1 to +3.7 ps; area not kept
 rast_top_gate_trial_d,rast_top,final report,0.0135,0,0.0080,,0,,gate lift limit with the copy balance of 05a2bed: skew 27.8 ps; slew 114.4 ps; copies -37.3 to +20.4 ps; area not kept
 rast_signoff_7eeb782,rast_top,sign-off,0.0099,0,0.0080,,0,135049.6,7eeb782 clean checkout; SIGNOFF FAIL on clocks (clock slew 75.0 ps at TT on 14 pins; port skew 27.9 ps) with rtl open; size 59,910 cells; copies -37.1 to +23.3 ps; power 139.1 mW
+rast_top_eco_g2,rast_top,ECO,0.0131,0,0.0072,,,,6773ac5 in progress on the routed database of rast_signoff_7eeb782: group pin trim and legalized trials; group A's latest copy 28.4 ps after its first capture (ECO report)
+rast_top_eco_g3,rast_top,ECO,0.0113,0,0.0081,,,,as g2 with the clock tree held and driver sizes: copies -10.4 to +10.3 ps; slew 42.5 ps TT; skew 41.7 ps SS; tile pins u_tile_1 and u_tile_3 84 ps at SS
+rast_top_eco_g4,rast_top,ECO,0.0109,0,0.0081,,,,as g3 with tile pin slew within 40 ps on the trial: copies -9.8 to +14.5 ps; slew 41.5 ps; skew 26.9 ps
+rast_top_eco_g5,rast_top,ECO,,,,,,,as g3 with tile pin slew within 60 ps: stopped in round 3 on a resized driver that a pin move had removed
+rast_top_eco_g6,rast_top,ECO,0.0116,0,0.0075,,,,as g4 with a stronger leaf driver tried in every group: group D's copies 19.5 ps before its last capture (ECO report)
+rast_top_eco_g7,rast_top,ECO,0.0070,0,0.0080,,,,6773ac5: as g4 with a stronger leaf driver only where pins cannot serve; copies -10.7 to +11.6 ps; slew 41.1 ps; skew 41.1 ps; ECO log equal with a2f6da6 (g8)
+rast_signoff_6773ac5,rast_top,sign-off,0.0070,0,0.0080,,0,135074.3,6773ac5 clean checkout; SIGNOFF OPEN with rtl open (clocks pass: slew 41.1 ps at TT; port skew 41.1 ps at SS); copies -10.7 to +11.6 ps; power 138.9 mW

@@ -20,17 +20,17 @@ rast_top,bench_latency_max_cycles,22
 rast_top,bench_latency_min_cycles,22
 rast_top,bench_latency_stamps,8
 rast_top,bench_px_per_cycle,16
-rast_top,cell_area_um2,12605.6
+rast_top,cell_area_um2,12630.3
 rast_top,core_area_um2,245799
 rast_top,die_area_um2,256044
 rast_top,excepted_endpoints,356
 rast_top,exceptions,8
-rast_top,hold_slack_ns,0.007999
+rast_top,hold_slack_ns,0.00804
 rast_top,latency_spread_cycles,0
 rast_top,max_delays_ns,11
 rast_top,period_ns,1
-rast_top,power_mw,139.109
-rast_top,setup_slack_ns,0.009926
+rast_top,power_mw,138.922
+rast_top,setup_slack_ns,0.007025
 rast_top,synth_cells,60523
 rast_top,timed_endpoints,63212
-rast_top,wire_length_um,1.21361e+06
+rast_top,wire_length_um,1.21284e+06
